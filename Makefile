@@ -32,7 +32,7 @@ CTS_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT CTS_GATE CTS_BU
   CTS_ARGS CTS_BALANCE_PS \
   CTS_MAX_INSERTION_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT
 GRT_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  MIN_CLOCK_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT \
+  MIN_CLOCK_LAYER ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT \
   GRT_WNS_LIMIT_PS
 ROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_THREADS
 FINAL_VARS := LIBS_SS LIBS_FF MACRO_LIBS SCAN_ENABLE_PORT FILL_CELLS RCX_RULES
@@ -212,8 +212,8 @@ bench:
 # continuous integration: function at both levels, the lane through placement, early sign-off
 # of both levels' constraints, and the floorplan and scan targets
 ci:
-	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants --out build/signoff_runs/ci_$(LANE)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff_runs/ci_$(TOP)
+	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/ci_$(LANE)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/ci_$(TOP)
 	$(MAKE) lane-place top-synth
 	signoff run signoff/$(LANE).toml --early $(LANE_DIR)/3_place.odb --out build/signoff_runs/ci_$(LANE)_early
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/1_synth.v --out build/signoff_runs/ci_$(TOP)_early

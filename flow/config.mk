@@ -59,7 +59,9 @@ export IR_LIMIT_PCT := 0.4
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M6
 export MIN_CLOCK_LAYER := M4
-export ROUTING_ADJUSTMENT := 0.5
+# Lighter on the upper layers, where the memories' M4 pins and the spine's M5
+# ports crowd the edges: 0.5 everywhere overflowed there.
+export ROUTING_ADJUSTMENTS := M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2
 export GRT_WNS_LIMIT_PS := -45
 export ROUTE_THREADS := 8
 

@@ -10,8 +10,9 @@ set reports $::env(LEVEL_DIR)/reports
 # lane signals end on M6, the top's first free layer above is M7
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The router prints its overflow only in its congestion report, so each run's
 # log is kept and the last report read.

@@ -51,6 +51,9 @@ seven would give about 216,000 and eight about 240,000.
 
 ## State
 
+The RTL of both levels is frozen at 03ef84c, and continuous integration
+measures line and branch coverage at both levels from then on.
+
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the reference model and the race protocol
 models (`model/`, `doc/race_model.rst`), the RTL of both levels, the
@@ -75,12 +78,14 @@ Open:
   365 ps for the top and 230 ps for the lane within the unchanged 595 ps flat
   target; the flat insertion and skew have not been measured yet.
 - The lane's detailed routing has not finished: the earlier attempt ran over
-  three hours at four threads and was stopped, and a rerun with the rebalanced
-  tree, the flow's default global-route adjustment (0.5) and eight routing
-  threads had reached global routing at this commit. The top's scan, clock
-  tree and routing, GDS, the own scan-shift, four-state, flat timing and IR-map
-  scripts and the full sign-off run have not been done. RTL freeze has not
-  been declared. The design is not signed off.
+  three hours at four threads and was stopped. The flow's default global-route
+  adjustment of 0.5 on every layer overflowed at the memories' M4 pins and the
+  spine's M5 ports, so the adjustments are now set by layer (0.45 on M2 down
+  to 0.2 on M5 and M6), which routed globally with no overflow and +11.8 ps
+  of setup at SS (`lane-grt` on cef35d3 with this commit's settings). The
+  top's scan, clock tree and routing, GDS, the own scan-shift, four-state,
+  flat timing and IR-map scripts and the full sign-off run have not been done.
+  The design is not signed off.
 
 ## Building
 
