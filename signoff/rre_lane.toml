@@ -94,3 +94,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after synthesis and are stitched into chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_data[57]", "ctl_data[58]", "ctl_data[59]", "ctl_data[60]", "ctl_data[61]", "ctl_data[62]", "ctl_data[63]"]
+reason = "the control packet's bits 63:57 carry no field for the lane and are sent as 0 (Interface, arm descriptor)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's reset arrives from a register in the top, after the top's test_mode bypass, so the lane has no use of its own for test_mode"

@@ -1826,6 +1826,15 @@ module rre_tb;
     end
   endtask
 
+  // Gate-level runs start from random state, and the design's assertions
+  // would judge it before the first reset has reached every register.
+  initial begin
+    $assertoff;
+    repeat (6)
+      @(posedge clk);
+    $asserton;
+  end
+
   initial begin
     rst_n = 1'b0;
     req_valid = 1'b0;

@@ -1315,4 +1315,23 @@
     wait_events();
     read_every_die(164, DECIDE_SUSPEND);
     write_register(REG_SUSPEND_LIMIT, 4);
+
+    // bist on every lane at once, each to pass with an empty fail mask
+    write_register(REG_LANE_ENABLE, 0);
+    while (free_contexts(all_lanes, cycle) < 3 * LANES)
+      @(negedge clk);
+    for (int l = 0; l < LANES; l++)
+      write_register(REG_BIST_START, l);
+    for (int l = 0; l < LANES; l++) begin
+      polls = 0;
+      value = 0;
+      while (value != 16'h6000 && polls < 100) begin
+        wait_cycles(200);
+        register_value(REG_BIST_STATUS + l, value);
+        polls++;
+      end
+      if (value != 16'h6000)
+        fail($sformatf("BIST of lane %0d did not pass, status %04h", l, value));
+    end
+    write_register(REG_LANE_ENABLE, all_lanes);
   endtask
