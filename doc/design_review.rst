@@ -73,7 +73,9 @@ case, its severity, the fix, and the run that covers it.
      - A clock gate closed at reset kept a register's old value.
      - medium
      - Every gate is enabled while its registers are in reset.
-     - four-state netlist simulation (first full layout pass)
+     - ``make four-state``: every flop unknown at the start, all control
+       outputs known from the fourth edge after reset; ``make
+       four-state-fault`` fails without reset
    * - R10
      - The top was about twice its cell estimate, four chains could not
        hold its flops, and the spine was undersized.
@@ -81,7 +83,9 @@ case, its severity, the fix, and the run that covers it.
      - Hub halves the spine wires each way; at most 1,000 flops a chain;
        cells counted at the first synthesis.
      - first synthesis count (``lane-synth`` 22,923 cells, ``top-synth``
-       45,263); scan chain report (first full layout pass)
+       45,263); scan chain reports of ``lane-scan`` (8 chains of 668 flops)
+       and ``top-scan`` (32 chains of 498 or 499 flops), and ``make
+       scan-shift`` through all 80 chains
    * - R11
      - The clock budget left too little for the lane's own tree.
      - medium

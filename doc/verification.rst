@@ -85,3 +85,74 @@ The testbench's ``config`` run disables every lane, waits until all their
 contexts are free, starts the BIST of every lane at once and requires each
 lane's ``BIST_STATUS`` to read 0x6000 (done and pass, with an empty fail
 mask). The same bench runs on the RTL and on the netlists in sign-off.
+
+Physical checks across the hierarchy
+------------------------------------
+
+``signoff`` times the top against the lane's Liberty view and counts only
+the top's own registers in its clock figures, so four checks of the project
+cover the hierarchy flat and the targets that the command does not measure.
+Each is a make target that reads the final databases, netlists and SPEF of
+both levels, and each fails when an input is missing or a tool run stops.
+``make -k checks`` runs all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Target
+     - Measurement
+     - Limit
+   * - ``flat-timing``
+     - The top's netlist with the lane's netlist linked under each of the six
+       instances, the top's SPEF and the lane's SPEF read once for every
+       instance. One session for each corner and mode (SS and FF, func and
+       shift), with the top's constraints and the lane's memory derate.
+     - No negative setup slack at SS and no negative hold slack at FF
+   * - ``flat-clock``
+     - The latest rising clock arrival at SS from ``clk`` to every register
+       and memory clock pin of both levels, in func. The 5% late derate of
+       the constraints is included, as in the flow's own clock figures.
+     - Insertion 595 ps, skew 100 ps
+   * - ``ir-maps``
+     - Static drop of each lane placement at 1.25 times peak power. The
+       lane's own drop, fed at its M6 supply pins, is added node by node to
+       the top's drop at that lane under the bump array.
+     - 3.0% per rail. Shares of 2.5% for the top and 0.5% for the lane.
+   * - ``targets``
+     - SLVT share, outline aspect, channels between lane columns, port
+       sides and routing layers of both routed databases, with the
+       floorplan and scan checks that CI runs on the placed lane
+     - As in section Floorplan
+
+The top's solver draws each lane's current at a single node, so the top's
+part of a map is one figure for each placement, and the pattern inside the
+map is the lane's own. Each map (``build/checks/ir/maps``) shows VDD on the
+left and VSS on the right, coloured from blue (no drop) through green and
+yellow to red at 3%, with magenta above 3% and grey where no cell or pin
+lies.
+
+``CHECK_INPUTS=dev`` runs the same checks on stand-ins: the lane after its
+clock tree and the placed top, with parasitics estimated from placement.
+Their figures are for developing the checks only.
+
+Each check is shown to fail on a bad input by a target that passes only when
+the check fails, names the fault, and did not show the same miss on the
+good inputs. ``make -k checks-faults`` runs them after ``make -k checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Bad input
+   * - ``flat-timing-fault``
+     - The register that starts the worst path within the first lane
+       instance is derated 20 times at the late corner.
+   * - ``flat-clock-fault``
+     - The clock buffers and gates of the first lane instance are derated
+       twice at the late corner.
+   * - ``ir-maps-fault``
+     - The lane draws ten times its estimated logic power.
+   * - ``targets-fault``
+     - Every third logic cell of the lane is swapped to its SLVT twin.

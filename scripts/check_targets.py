@@ -131,6 +131,7 @@ if "clk" not in port_edge:
 
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+logic = [cell for cell in cells if cell.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")]
 unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
 if unplaced:
     miss(f"instances not placed: {some(unplaced)}")
@@ -160,16 +161,28 @@ for macro in macros:
     if crowded:
         miss(f"cells in the keep-out of {macro.getName()}: {some(crowded)}")
 
+# threshold voltages
+slvt = [cell for cell in logic if "_ASAP7_75t_SL" in cell.getMaster().getName()]
+slvt_share = len(slvt) / len(logic) if logic else 0.0
+slvt_limit = number(settings, "SLVT_MAX_SHARE")
+if slvt_limit > 0.25:
+    miss(f"SLVT_MAX_SHARE is {slvt_limit}, above the target of 0.25")
+if not logic:
+    stop(f"{database_path} holds no logic cells")
+if slvt_share > 0.25:
+    miss(f"{len(slvt)} of {len(logic)} logic cells are SLVT, {slvt_share:.1%}, over 25%")
+
 # routing layers
 signal_top = {"rre_lane": 6, "rre_top": 7}[level]
 supply_top = {"rre_lane": 6, "rre_top": 9}[level]
+layer_setting = {"rre_lane": "MAX_ROUTING_LAYER", "rre_top": "TOP_MAX_ROUTING_LAYER"}[level]
 stored_top = block.getMaxRoutingLayer()
 if stored_top > 0:
     routing_top = stored_top
-elif "MAX_ROUTING_LAYER" in settings:
-    routing_top = routing_level(database.getTech().findLayer(settings["MAX_ROUTING_LAYER"]))
+elif layer_setting in settings:
+    routing_top = routing_level(database.getTech().findLayer(settings[layer_setting]))
 else:
-    stop("neither the database nor the flow's settings give the top routing layer (MAX_ROUTING_LAYER)")
+    stop(f"neither the database nor the flow's settings give the top routing layer ({layer_setting})")
 if routing_top == 0 or routing_top > signal_top:
     miss(f"signal routing may reach routing level {routing_top}, above M{signal_top}")
 for name, boxes in pins.items():
@@ -177,12 +190,14 @@ for name, boxes in pins.items():
     if high:
         miss(f"port {name} has a pin on {high[0]}, above M{signal_top}")
 decoder = odb.dbWireDecoder()
+highest_wire = 0
 for net in block.getNets():
     if net.isSpecial() or net.getWire() is None:
         continue
     decoder.begin(net.getWire())
     step = decoder.next()
     while step != odb.dbWireDecoder.END_DECODE:
+        highest_wire = max(highest_wire, routing_level(decoder.getLayer()))
         if routing_level(decoder.getLayer()) > signal_top:
             miss(f"net {net.getName()} is routed on {decoder.getLayer().getName()}, above M{signal_top}")
             break
@@ -285,8 +300,10 @@ if stitched:
 
 width = um(die.dx())
 height = um(die.dy())
-figures = [f"outline {width:.1f} x {height:.1f} um", f"{len(cells)} cells", f"{len(macros)} macros",
-           f"{len(flops)} flip-flops", f"{len(stitched)} of {len(scan_inputs)} chains stitched"]
+figures = [f"outline {width:.1f} x {height:.1f} um, {width / height:.2f}:1", f"{len(logic)} logic cells",
+           f"SLVT {slvt_share:.1%}", f"{len(macros)} macros", f"{len(flops)} flip-flops",
+           f"{len(stitched)} of {len(scan_inputs)} chains stitched",
+           f"signal wiring up to M{highest_wire}" if highest_wire else "no signal wiring"]
 
 if level == "rre_lane":
 
@@ -294,7 +311,8 @@ if level == "rre_lane":
     target = number(settings, "CORE_UTILIZATION")
     if abs(target - 0.53) > 1e-6:
         miss(f"CORE_UTILIZATION is {target}, where the target is 0.53")
-    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if inst.getMaster().getType() != "CORE_SPACER")
     utilization = used / core.area()
     figures.append(f"utilization {utilization:.1%}")
     if abs(utilization - 0.53) > 0.05:
