@@ -27,14 +27,29 @@ TOP_FLOORPLAN_VARS := CELL_LEFS SCAN_ENABLE_PORT SYNTH_TIE_LOW TAP_CELL TAP_DIST
   TOP_CHANNEL TOP_SPINE TOP_CORE_MARGIN TOP_LANE_HALO TOP_BUMP_PITCH TOP_BUMP_PAD TOP_SUPPLY
 TOP_PLACE_VARS := LIBS_SS MACRO_LIBS DONT_USE SYNTH_TIE_LOW SYNTH_TIE_HIGH SLVT_MAX_SHARE TOP_PLACE_DENSITY
 TOP_IR_VARS := LIBS_TT MACRO_LIBS TOP_SUPPLY TOP_LANE_POWER TOP_POWER_SCALE TOP_INPUT_ACTIVITY TOP_IR_SHARE_PCT
+TOP_SCAN_VARS := LIBS_SS MACRO_LIBS DONT_USE SYNTH_BUFFER SCAN_ENABLE_PORT SCAN_MAX_LENGTH SCAN_SYNC_FIRST_STAGE \
+  TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER SETUP_MARGIN_PS MAX_BUFFER_PERCENT
+TOP_CTS_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT CTS_GATE CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER \
+  TOP_CTS_ARGS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
+  TOP_MIN_CLOCK_LAYER TOP_LANE_HALO TOP_CLOCK_TRUNK_BUFFER TOP_CLOCK_TRUNK_STEP TOP_CLOCK_TOLERANCE_PS
+TOP_GRT_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
+  TOP_MIN_CLOCK_LAYER TOP_ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT GRT_WNS_LIMIT_PS
+TOP_ROUTE_VARS := TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_ROUTE_THREADS
+TOP_FINAL_VARS := LIBS_SS LIBS_FF MACRO_LIBS SCAN_ENABLE_PORT FILL_CELLS RCX_RULES
 
 TOP_ENV := LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_VIEWS) SDC_FILES="$(TOP_SDC)" RRE_MODE=func
 
-.PHONY: top-floorplan top-place top-ir
+.PHONY: top-floorplan top-place top-ir top-scan top-cts top-grt top-route top-final top-gds
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-ir: $(TOP_DIR)/reports/3_trial_ir.json
+top-scan: $(TOP_DIR)/3_scan.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
 images: runs/$(TOP)_place.png
 
 # outline, lanes, pins, taps, grid and bumps
@@ -73,3 +88,95 @@ $(TOP_DIR)/stamps/ir: $(TOP_DIR)/3_place.odb $(LANE_VIEWS)/$(LANE)_TT.lib FORCE
 $(TOP_DIR)/reports/3_trial_ir.json: $(TOP_DIR)/stamps/ir
 	$(call run_stage,$(TOP),ir,$@,\
 	  $(TOP_ENV) CORNER=TT openroad -no_splash -exit flow/top/trial_ir.tcl)
+
+# routing layers: M8 and M9 carry the supply mesh alone
+export TOP_MIN_ROUTING_LAYER := M2
+export TOP_MAX_ROUTING_LAYER := M7
+export TOP_MIN_CLOCK_LAYER := M4
+
+# clock tree: the register tree's options, trunk buffer and its spacing in um,
+# balance tolerance in ps
+# The register tree clusters its sinks itself. With the lane's fixed clusters
+# of 30 within 60 um, the hub's channel buffers hung on a repeated wire and
+# were clocked 90 ps after the rest.
+export TOP_CTS_ARGS := -sink_clustering_enable -balance_levels
+export TOP_CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+export TOP_CLOCK_TRUNK_STEP := 150
+export TOP_CLOCK_TOLERANCE_PS := 8
+
+# global route adjustments by layer, detailed route threads
+export TOP_ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.3 M7 0.3
+export TOP_ROUTE_THREADS := 8
+
+# The lane's routed GDS is merged into the top's. Set TOP_LANE_GDS empty to
+# stream the top with the lane cells left empty, for trials before the lane
+# is routed.
+TOP_LANE_GDS ?= $(LANE_DIR)/6_final.gds
+
+# scan chains by location, and the lanes' chains checked to their own ports
+$(TOP_DIR)/stamps/scan: $(TOP_DIR)/3_place.odb $(LANE_VIEWS)/$(LANE)_SS.lib FORCE
+	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(TOP_SDC) rtl/rre_pkg.sv flow/lane/common.tcl flow/top/common.tcl \
+	  flow/top/scan.py flow/top/scan_repair.tcl flow/scan_stitch.py,$(call settings,$(TOP_SCAN_VARS)))
+
+$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/stamps/scan
+	$(call run_stage,$(TOP),scan,$(TOP_DIR)/reports/3_scan.json,\
+	  $(TOP_ENV) openroad -python -no_splash -exit flow/top/scan.py)
+
+# register tree, clock trunk, lane branch and timing repair at SS and FF, then
+# the clock arrivals with one corner loaded at a time
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_scan.odb $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib FORCE
+	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
+	  flow/top/common.tcl flow/top/cts.tcl flow/top/clock_report.tcl,$(call settings,$(TOP_CTS_VARS)))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
+	$(call run_stage,$(TOP),cts,$(TOP_DIR)/reports/4_cts.json,\
+	  $(TOP_ENV) openroad -no_splash -exit flow/top/cts.tcl && \
+	  $(TOP_ENV) STAGE=4_cts CORNER=SS openroad -no_splash -exit flow/top/clock_report.tcl && \
+	  $(TOP_ENV) STAGE=4_cts CORNER=FF openroad -no_splash -exit flow/top/clock_report.tcl)
+
+# global route, repair on its parasitics, and the gate to detailed routing
+$(TOP_DIR)/stamps/grt: $(TOP_DIR)/4_cts.odb FORCE
+	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
+	  flow/top/common.tcl flow/top/global_route.tcl,$(call settings,$(TOP_GRT_VARS)))
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/grt
+	$(call run_stage,$(TOP),grt,$(TOP_DIR)/reports/5_1_grt.json,\
+	  $(TOP_ENV) openroad -no_splash -exit flow/top/global_route.tcl)
+
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/5_1_grt.odb FORCE
+	@$(call stamp,$@,$< flow/top/common.tcl flow/top/detail_route.tcl,$(call settings,$(TOP_ROUTE_VARS)))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
+	$(call run_stage,$(TOP),route,$(TOP_DIR)/reports/5_route.json,\
+	  $(TOP_ENV) openroad -no_splash -exit flow/top/detail_route.tcl)
+
+# fill, extraction and timing at both corners
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_route.odb FORCE
+	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
+	  flow/top/common.tcl flow/top/final.tcl flow/top/clock_report.tcl,$(call settings,$(TOP_FINAL_VARS)))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/final
+	$(call run_stage,$(TOP),final,$(TOP_DIR)/reports/6_final.json,\
+	  $(TOP_ENV) openroad -no_splash -exit flow/top/final.tcl && \
+	  $(TOP_ENV) STAGE=6_final CORNER=SS openroad -no_splash -exit flow/top/clock_report.tcl && \
+	  $(TOP_ENV) STAGE=6_final CORNER=FF openroad -no_splash -exit flow/top/clock_report.tcl)
+
+# The layer technology is a run-time copy whose LEF paths count from the
+# DEF's folder, as at the lane. The lane's GDS names its cell rre_lane, which
+# replaces the abstract's empty cell.
+TOP_GDS_ALLOW_EMPTY := $(GDS_ALLOW_EMPTY)$(if $(TOP_LANE_GDS),,|$(LANE))
+
+$(TOP_DIR)/stamps/gds: $(TOP_DIR)/6_final.odb $(TOP_LANE_GDS) FORCE
+	@$(call stamp,$@,$(TOP_DIR)/6_final.def $(LANE_VIEWS)/$(LANE).lef $(TOP_LANE_GDS),\
+	  $(call settings,KLAYOUT_TECH CELL_GDS TOP_GDS_ALLOW_EMPTY))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/gds
+	$(call run_stage,$(TOP),gds,none,\
+	  mkdir -p $(TOP_DIR)/objects && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	    --output $(TOP_DIR)/objects/klayout.lyt --reference-dir $(TOP_DIR) \
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(LANE_VIEWS)/$(LANE).lef && \
+	  GDS_ALLOW_EMPTY="$(TOP_GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(TOP) \
+	    -rd tech_file=$(TOP_DIR)/objects/klayout.lyt -rd layer_map= -rd seal_file= \
+	    -rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$(CELL_GDS) $(TOP_LANE_GDS)" -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py)

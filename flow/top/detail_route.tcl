@@ -1,0 +1,18 @@
+source flow/top/common.tcl
+read_db $::env(LEVEL_DIR)/5_1_grt.odb
+set reports $::env(LEVEL_DIR)/reports
+
+set_thread_count $::env(TOP_ROUTE_THREADS)
+top_layers
+detailed_route -output_drc $reports/5_route_drc.rpt -save_guide_updates -verbose 1
+set violations [detailed_route_num_drvs]
+check_antennas -report_file $reports/5_route_antennas.txt
+
+set handle [open $reports/5_route.json w]
+puts $handle "{\"drc\": $violations}"
+close $handle
+write_db $::env(LEVEL_DIR)/5_route.odb
+
+if {$violations > 0} {
+  utl::error FLW 40 "detailed routing left $violations violations, listed in $reports/5_route_drc.rpt"
+}

@@ -1,0 +1,179 @@
+Top clock tree on the routed lane's views
+=========================================
+
+The top was floorplanned, placed and stitched again on the routed lane's
+abstract and timing views, and its clock tree was rebuilt. The tree step
+completed with setup and hold misses, and detailed routing, fill and the GDS
+of the top were not reached. Clock figures below are at SS with one corner
+loaded, on wires estimated from placement with the clock on M5, unless
+marked otherwise.
+
+Lane view
+---------
+
+The lane's SS view gives 103.0 ps (``min_clock_tree_path``) to 260.4 ps
+(``max_clock_tree_path``) from its clock pin, and the FF view 79.5 to
+212.7 ps. The routed lane's own report shows 160.9 ps of register skew at SS,
+so the flat skew of 100 ps cannot be met by the top alone. For the flat
+insertion of 595 ps the lane pins would have to be reached within 335 ps.
+
+Cause
+-----
+
+The first tree kept the register tree behind the repeaters that the tree
+builder puts on the long wire from the port to its root (six buffers, about
+230 ps), and fed that chain from the trunk's tap near the hub. The registers
+were then clocked 1,307 ps after ``clk`` on average. The trunk itself placed
+a separate lane root and a leaf buffer beside each lane, both back to back
+with other buffers, and reached the far lanes in 456 ps.
+
+The tree builder's register tree balances the ungated registers against the
+86 gated banks with six delay buffers (about 100 ps) and needs 434.5 ps from
+its root on average. Nine of its leaves in the hub (about 250 channel buffer
+registers) arrive 90 ps after the rest, which leaves 200 ps of skew inside
+the top:
+
+.. code-block:: text
+
+   late: 749.1 hub.channel[1].buffer.write_select[2]_reg  clkbuf_leaf_99_clk_regs/Y
+   leaf: 747.8  30 clkbuf_leaf_99_clk_regs/Y
+   leaf: 714.3  30 clkbuf_leaf_105_clk_regs/Y
+   early: 550.0 beat_data[287]_reg  clkbuf_4_14__f_hub.lane[2].gate.gated_clk/Y
+
+Fix
+---
+
+The repeaters on the port's wire are removed after the tree is built, and
+the tree's root is fed by a buffered line from the trunk buffer that is
+latest while still early enough for the registers. The trunk and the lane
+lines are cut into equal segments of at most 150 um, each column's last
+buffer drives both lane pins across the spine, and ``test_mode`` is buffered
+at its port like ``scan_en``. A trunk stage (BUFx16f and 150 um of M5) takes
+63 to 76 ps, about 45 ps per 100 um, so the far lanes, about 780 um from the
+corner, cannot be reached much under 350 ps.
+
+The late hub leaves hang on a wire that the tree builder repeated from a
+fourth-level buffer about 100 um away. With the lane's fixed clusters (30
+sinks within 60 um) replaced by the tree builder's own clustering, the
+latest top register moved from 749 to 703 ps. That setting is now the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 25 15
+
+   * - Tree
+     - Lane pins (ps)
+     - Top registers, min / mean / max (ps)
+     - Flat insertion, skew (ps)
+   * - Trunk to a tap, 100 um steps, register tree behind the port repeaters
+     - 382 to 456
+     - 1,248 / 1,307 / 1,447
+     - not measured
+   * - Repeaters removed, 150 um segments, column buffers drive the lanes
+     - 418 to 427
+     - 550 / 609 / 749
+     - 749, 229
+   * - Same tree, global route parasitics (overflow 0)
+     - 405 to 445
+     - 593 / 657 / 804
+     - not measured
+   * - Register tree clustering its own sinks
+     - 418 to 435
+     - 549 / 610 / 703
+     - 703, 183
+   * - Register tree with no clustering options
+     - 404 to 419
+     - 570 / 600 / 748
+     - 748, 241
+
+Timing after the tree, before repair, by group at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Group
+     - Setup (ps)
+     - Hold (ps)
+     - Worst endpoint
+   * - Inputs to registers
+     - -328.6
+     - -121.1
+     - hub channel buffers (hold)
+   * - Registers to registers
+     - -142.4
+     - -184.2
+     - scan inputs (hold)
+   * - Lanes to outputs
+     - -346.3
+     - +55.8
+     - ``scan_out[64]``
+
+The hold misses at the inputs and between registers follow from the late
+hub leaves. The setup miss at ``scan_out[64]`` runs from the east lane
+column to a port on the west edge, about 600 um away, against half a period.
+Setup repair left 88 of 890 endpoints failing (-336.7 ps). Hold repair
+started on 17,570 endpoints and, after 24 minutes and about 10,000 buffers,
+still stood at -138.3 ps (TNS -17.2 ns), so it was stopped.
+
+Tree step with the new clustering
+---------------------------------
+
+With the tree builder's own clustering, the tree step ran to the end in 17
+minutes on eight threads:
+
+.. code-block:: text
+
+   cts: lane pins 433.3 ps, registers 609.6 ps on average, -5.4 ps off balance
+   cts: before repair
+   worst slack max -358.10
+   worst slack min -136.48
+   [INFO RSZ-0032] Inserted 13204 hold buffers.
+   timing SS: setup -347.2 ps, tns -23277.3 ps, hold -85.9 ps
+   timing FF: setup -190.1 ps, tns -2871.3 ps, hold -105.5 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - SS
+     - FF
+   * - Lane clock pins
+     - 417.8 to 434.5 ps
+     - 329.0 to 333.1 ps
+   * - Top registers, min / mean / max
+     - 549.4 / 609.6 / 703.4 ps
+     - 404.6 / 450.7 / 533.0 ps
+   * - Flat insertion, skew
+     - 703.4 ps, 182.7 ps
+     - 545.9 ps, 141.3 ps
+   * - Setup, TNS
+     - -347.2 ps, -23.3 ns
+     - -190.1 ps, -2.9 ns
+   * - Hold
+     - -85.9 ps
+     - -105.5 ps
+
+The tree step ends with 70,104 cells (13,204 of them hold buffers) at 65.4%
+utilization and 4.9% SLVT.
+
+Global routing of the repaired tree found no overflow (14.3% of the
+resources used, with the layer adjustments of the top's settings), but before
+its own repair the worst slack was -437.8 ps for setup and -86.0 ps for hold,
+with 3,588 setup endpoints failing. Setup repair left 570 failing, the worst
+at ``lanes[5].lane/scan_in[7]`` (-389.6 ps), whose port is on the west edge.
+Hold repair started on 4,084 endpoints at -86.9 ps and had not finished its
+first pass after ten minutes, so the run was stopped and wrote no database.
+
+Not done
+--------
+
+Detailed routing, fill and the GDS of the top were not run, and the global
+route figures in the first table come from a trial on the balanced tree
+before repair, outside the flow. The flat insertion (595 ps) and skew
+(100 ps) targets are missed, and so are setup and hold after the tree. The
+lane's own register skew and the trunk's delay to the far lanes bound the
+flat figures. The top's own skew (154 ps between its registers) is what
+hold repair spends its buffers on, so the next step is to balance the
+register tree's late leaves before any further repair.
