@@ -29,12 +29,15 @@ PLACE_VARS := LIBS_SS MACRO_LIBS DONT_USE SYNTH_TIE_LOW SYNTH_TIE_HIGH PLACE_DEN
 IR_VARS := LIBS_TT MACRO_LIBS IR_LOGIC_MW IR_MACRO_MW IR_POWER_SCALE IR_LIMIT_PCT
 SCAN_VARS := LIBS_SS MACRO_LIBS DONT_USE SYNTH_BUFFER SCAN_ENABLE_PORT SCAN_MAX_LENGTH SCAN_SYNC_FIRST_STAGE
 CTS_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT CTS_GATE CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER \
-  CTS_ARGS CTS_BALANCE_PS \
+  CTS_ARGS CTS_BALANCE_PS CTS_MEMORY_BUFFER \
   CTS_MAX_INSERTION_PS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT
 GRT_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLOCK_LAYER ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT \
-  GRT_WNS_LIMIT_PS
+  GRT_WNS_LIMIT_PS GRT_SLEW_MARGIN GRT_HOLD_FLOOR_PS SLEW_LIMIT_PS CLOCK_SINK_SLEW_PS CTS_MEMORY_BUFFER ECO_BUFFER
 ROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_THREADS
+ECO_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS \
+  MIN_CLOCK_LAYER ROUTE_THREADS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT ECO_BUFFER SLEW_LIMIT_PS \
+  CLOCK_SINK_SLEW_PS CTS_MEMORY_BUFFER
 FINAL_VARS := LIBS_SS LIBS_FF MACRO_LIBS SCAN_ENABLE_PORT FILL_CELLS RCX_RULES
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
@@ -52,9 +55,9 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: synth floorplan place views ir model bench ci images FORCE
+.PHONY: synth floorplan place views ir model bench ci images signoff handoff FORCE
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-ir top-synth
-.PHONY: lane-scan lane-cts lane-grt lane-route lane-final
+.PHONY: lane-scan lane-cts lane-grt lane-route lane-eco lane-final
 
 synth: lane-synth top-synth
 floorplan: lane-floorplan
@@ -66,13 +69,14 @@ lane-synth: $(LANE_DIR)/1_synth.v
 top-synth: $(TOP_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-place: $(LANE_DIR)/3_place.odb
-images: runs/$(LANE)_place.png
+images: runs/$(LANE)_place.png runs/$(LANE)_route.png
 lane-views: $(LANE_DIR)/views/$(LANE).lef $(foreach corner,$(CORNERS),$(LANE_DIR)/views/$(LANE)_$(corner).lib)
 lane-ir: $(LANE_DIR)/reports/ir.json
 lane-scan: $(LANE_DIR)/3_scan.odb
 lane-cts: $(LANE_DIR)/4_cts.odb
 lane-grt: $(LANE_DIR)/5_1_grt.odb
 lane-route: $(LANE_DIR)/5_route.odb
+lane-eco: $(LANE_DIR)/5_2_eco.odb
 lane-final: $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 
 # synthesis, both levels
@@ -104,10 +108,18 @@ $(LANE_DIR)/3_place.odb: $(LANE_DIR)/stamps/place
 $(LANE_DIR)/stamps/image: $(LANE_DIR)/3_place.odb FORCE
 	@$(call stamp,$@,$< flow/lane/image.tcl)
 
+$(LANE_DIR)/stamps/image_route: $(LANE_DIR)/6_final.odb FORCE
+	@$(call stamp,$@,$< flow/lane/image.tcl)
+
 # pictures for runs/, cut to a small palette image (ImageMagick)
 runs/$(LANE)_place.png: $(LANE_DIR)/stamps/image
-	LEVEL_DIR=$(LANE_DIR) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	IMAGE_DB=$(LANE_DIR)/3_place.odb IMAGE_ROUTED=0 IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/lane/image.tcl > $(LANE_DIR)/logs/image.log 2>&1
+	convert $@ -resize 400x400 -colors 48 $@
+
+runs/$(LANE)_route.png: $(LANE_DIR)/stamps/image_route
+	IMAGE_DB=$(LANE_DIR)/6_final.odb IMAGE_ROUTED=1 IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lane/image.tcl > $(LANE_DIR)/logs/image_route.log 2>&1
 	convert $@ -resize 400x400 -colors 48 $@
 
 # lane scan chains, clock tree, routing and fill
@@ -130,7 +142,7 @@ $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/stamps/cts
 	  $(LANE_STAGE_ENV) openroad -no_splash -exit flow/lane/cts.tcl)
 
 $(LANE_DIR)/stamps/grt: $(LANE_DIR)/4_cts.odb FORCE
-	@$(call stamp,$@,$< $(LANE_COMMON) flow/lane/global_route.tcl,$(call settings,$(GRT_VARS)))
+	@$(call stamp,$@,$< $(LANE_COMMON) flow/lane/repair.tcl flow/lane/global_route.tcl,$(call settings,$(GRT_VARS)))
 
 $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/stamps/grt
 	$(call run_stage,$(LANE),grt,$(LANE_DIR)/reports/5_1_grt.json,\
@@ -143,7 +155,18 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/stamps/route
 	$(call run_stage,$(LANE),route,$(LANE_DIR)/reports/5_route.json,\
 	  $(LANE_STAGE_ENV) openroad -no_splash -exit flow/lane/detail_route.tcl)
 
-$(LANE_DIR)/stamps/final: $(LANE_DIR)/5_route.odb FORCE
+# timing and slew repair on the routed database, from its extracted wires
+$(LANE_DIR)/stamps/eco: $(LANE_DIR)/5_route.odb FORCE
+	@$(call stamp,$@,$< $(LANE_COMMON) flow/lane/repair.tcl flow/lane/extract.tcl flow/lane/eco.tcl,$(call settings,$(ECO_VARS)))
+
+$(LANE_DIR)/5_2_eco.odb: $(LANE_DIR)/stamps/eco
+	$(call run_stage,$(LANE),eco,$(LANE_DIR)/reports/5_2_eco.json,\
+	  mkdir -p $(LANE_DIR)/objects && \
+	  EXTRACT_DB=$(LANE_DIR)/5_route.odb EXTRACT_SPEF=$(LANE_DIR)/objects/5_route.spef $(LANE_STAGE_ENV) \
+	  openroad -no_splash -exit flow/lane/extract.tcl && \
+	  $(LANE_STAGE_ENV) openroad -no_splash -exit flow/lane/eco.tcl)
+
+$(LANE_DIR)/stamps/final: $(LANE_DIR)/5_2_eco.odb FORCE
 	@$(call stamp,$@,$< $(LANE_COMMON) flow/lane/final.tcl,$(call settings,$(FINAL_VARS)))
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/stamps/final
@@ -208,6 +231,37 @@ model:
 
 bench:
 	signoff run signoff/$(TOP).toml --only design,bench --out build/signoff_runs/bench
+
+# The full sign-off: every level to GDS, the command at both levels and the
+# project's own checks. A failure is counted and the rest still runs, so that
+# one run lists every miss.
+OWN_CHECKS := scan-shift four-state flat-timing flat-clock ir-maps targets
+SIGNOFF_DIR := build/signoff_runs
+
+signoff:
+	$(MAKE) lane-views $(LANE_DIR)/6_final.gds top-gds
+	@failed=""; \
+	for level in $(LANE) $(TOP); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and own check passed"
+
+# hand-off views of both levels, gathered from the build
+HANDOFF_DIR := build/handoff
+HANDOFF_FILES := $(LANE_DIR)/6_final.gds $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef \
+  $(LANE_DIR)/views/$(LANE).lef $(foreach corner,$(CORNERS),$(LANE_DIR)/views/$(LANE)_$(corner).lib) \
+  $(LANE_DIR)/views/$(LANE)_SS.sdc \
+  $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
+
+handoff: lane-views $(LANE_DIR)/6_final.gds top-gds
+	@mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP)
+	cp $(filter $(LANE_DIR)/%,$(HANDOFF_FILES)) $(HANDOFF_DIR)/$(LANE)/
+	cp $(filter $(TOP_DIR)/%,$(HANDOFF_FILES)) $(HANDOFF_DIR)/$(TOP)/
+	cp constraints/*.sdc $(HANDOFF_DIR)/
 
 # continuous integration: function at both levels, the lane through placement, early sign-off
 # of both levels' constraints, and the floorplan and scan targets

@@ -56,7 +56,8 @@ case, its severity, the fix, and the run that covers it.
      - high
      - The reset covers the port partners; credits only after reset;
        beats for an unarmed context dropped and counted.
-     - bench ``reset``
+     - bench ``reset``, on the RTL and on the lane's final netlist from
+       random starts (sign-off ``gatesim``)
    * - R7
      - A cancel crossing a release killed the next rebuild on that context.
      - high
@@ -91,14 +92,16 @@ case, its severity, the fix, and the run that covers it.
      - medium
      - 380 ps to any lane pin and 180 ps inside the lane, trunk tapped at
        the hub.
-     - lane tree and flat insertion (first full layout pass)
+     - ``make flat-clock``; the top's tree does not meet the split yet
+       (lane pins at 418 to 435 ps), see the README
    * - R12
      - The top's 2.0% IR share did not hold with real bumps at 13 mA each.
      - medium
      - Bumps modelled by their pad outlines, wide power-only M8 and M9, a
        trial IR run at placement.
      - ``lane-ir`` (0.11% at 1.25 times) and ``top-ir`` (2.20% at 1.25
-       times) at placement
+       times) at placement; ``make ir-maps`` for each of the six lane
+       placements on the placed top (worst 2.32% VDD, 2.29% VSS flat)
    * - R13
      - ``req_ready`` depended on a 256-entry lookup of the request's tag.
      - medium

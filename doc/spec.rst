@@ -273,7 +273,8 @@ timing view, so that skew over all registers of both levels stays within
 The plan gave 380 ps from ``clk`` to any lane clock pin and 180 ps inside a
 lane. The lane's tree needs nine stages at SS (root, two levels to the clock
 gates, the gate, four levels under it and the leaf), at about 25 ps a stage,
-and reaches 225.7 ps, so the lane's 180 ps is not met. The six-lane top is
+and reaches 245.8 ps after the tree and 298.1 ps after routing (memory clock
+pins included), so the lane's 180 ps is not met, nor yet the 230 ps below. The six-lane top is
 659 um wide and its far lane pin is about 600 um from the entry, not the
 900 um of the eight-lane outline, so the split becomes:
 

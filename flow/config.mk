@@ -63,10 +63,14 @@ export MIN_CLOCK_LAYER := M4
 # ports crowd the edges: 0.5 everywhere overflowed there.
 export ROUTING_ADJUSTMENTS := M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2
 export GRT_WNS_LIMIT_PS := -45
+export GRT_SLEW_MARGIN := 30
+export SLEW_LIMIT_PS := 320
+export CLOCK_SINK_SLEW_PS := 100
+export GRT_HOLD_FLOOR_PS := 8
 export ROUTE_THREADS := 8
 
 # fill, extraction and stream
-export FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -81,10 +85,16 @@ export CTS_GATE := ICGx2_ASAP7_75t_SL
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_WIRE_LAYER := M5
-export CTS_ARGS := -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -balance_levels
+export CTS_ARGS := -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 -balance_levels
+# A memory clock pin is one small load, and a BUFx16f there was the lane's
+# worst point of supply drop.
+export CTS_MEMORY_BUFFER := BUFx4f_ASAP7_75t_SL
 export CTS_BALANCE_PS := 12
 export CTS_MAX_INSERTION_PS := 180
 export SETUP_MARGIN_PS := 5
 export HOLD_MARGIN_PS := 10
 export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 export MAX_BUFFER_PERCENT := 40
+
+# routed-database repair
+export ECO_BUFFER := BUFx4f_ASAP7_75t_L

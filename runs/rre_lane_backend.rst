@@ -118,3 +118,105 @@ under it, and the leaf) at about 25 ps a stage leave no room for 180 ps at
 SS. The flat target of 595 ps is met only if the top's tree reaches the lane
 pins within about 370 ps, which the top's outline (659 um wide, the far lane
 pin about 600 um from the entry) allows.
+
+Routing and sign-off of the lane
+--------------------------------
+
+The first detailed route (tree of the section above, rebuilt with the
+committed BUFx2 on the clock port) finished with no violation in 27 minutes
+on eight threads, after the global-route adjustments had been set by layer:
+0.5 on every layer overflowed at the memories' M4 pins and the spine's M5
+ports. Fill first stopped on the kit's implant rule (``DPL-0050 No fillers
+found for LVTN``) and then placed fillers of each threshold voltage. The
+first full sign-off run on that database failed seven checks:
+
+.. code-block:: text
+
+   FAIL  gatesim      rre_dispatch.sv:312: Assertion failed (from seed1 and all ones)
+   FAIL  structure    8 unread inputs: ctl_data[57] ... ctl_data[63], test_mode
+   FAIL  slack        setup/func/SS: -0.014494 ns, beat_data[42] to edge_beat_data[42]_reg/D; 10 endpoints
+   FAIL  electrical   slew/func/SS: 3 pins over; worst _21892_/A2 0.3268 ns (at most 0.32)
+   FAIL  clocks       slew/func/TT: 63.097 ps (at most 60), accumulate.pair_even[76]_reg/CLK; 7 pins
+   FAIL  ir           drop/VDD: 1.2533 % (at most 0.4), 8.77 mV at clkbuf_memory_26873
+   ERROR record       runs/signoff.csv has no row for rre_lane
+
+The causes and fixes:
+
+- Gate-level runs start from random state, and the top's RTL assertions
+  judged it before the first reset had reached their registers. The bench
+  now holds every assertion off for the first six cycles of reset.
+- The control packet's bits 63:57 are zero by the Interface document, and the
+  lane's reset comes from the top after the top's ``test_mode`` bypass. Both
+  are listed as unread inputs with those reasons.
+- The ten setup misses were input ports whose paths carried four delay cells
+  from the hold repair, placed against clock arrivals before extraction.
+- The slew misses were nets from the memories' read registers (SDFHx1, which
+  the flow may not resize) to write-data gates about 55 um away.
+- The memories' clock buffers copied the tree's BUFx16f and sat in the top
+  row of the channels, which gave the worst supply drop of the lane. They
+  are now BUFx4f.
+- Sinks are clustered within 40 um, not 60, for the clock slew at TT.
+
+A stage between routing and fill, ``lane-eco``, now repairs the routed
+database on its extracted wires: delay cells are taken out of setup misses
+while hold keeps its margin, far loads of scan flip-flops and slow clock
+sinks get a buffer, and hold misses are repaired. Its first version routed
+every net again, clock nets included, which moved the clock arrivals it had
+repaired against (hold -6.5 ps, 46 slew misses on the new wires, clock slew
+121 ps at TT). The clock nets now keep their wires, and global routing
+repairs slew with a 30% margin and pads hold paths to 8 ps, so that fewer
+misses reach the routed database.
+
+A clock buffer now also takes the two address registers beside the memories
+(``bank_address[15]`` and ``[23]``) off an upper tree net 100 um long, whose
+edge reached them at 321 ps at TT. With these changes the lane routed, was
+repaired and signed off as follows (run on e280ca0 with this commit's
+scripts):
+
+.. code-block:: text
+
+   eco: before
+   timing SS: setup 23.4 ps, tns 0.0 ps, hold 9.5 ps
+   timing FF: setup 196.9 ps, tns 0.0 ps, hold -5.3 ps
+   [INFO RSZ-0032] Inserted 295 hold buffers.
+   final: setup_SS_ps 27.2 ... hold_FF_ps 1.7 ... cells 28592 ... insertion_SS_ps 298.1 skew_SS_ps 108.0
+   SIGNOFF FAIL rre_lane (not signed off): 25 passed; failed: clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First routed lane
+     - After the fixes
+   * - Setup at SS, extracted
+     - -14.0 ps (10 endpoints)
+     - +27.2 ps
+   * - Hold at FF, extracted
+     - +4.0 ps
+     - +1.7 ps
+   * - Slew misses at SS (sign-off)
+     - 3 pins
+     - 8 pins
+   * - Clock slew misses at TT (sign-off)
+     - 7 pins, 63.1 ps
+     - 7 pins, 64.9 ps
+   * - Static drop, VDD (sign-off)
+     - 1.25%
+     - 0.34%
+   * - Clock insertion and skew at SS, extracted
+     - 283.3 ps, 160.9 ps
+     - 298.1 ps, 108.0 ps
+   * - Cells
+     - 27,749
+     - 28,592
+   * - Sign-off checks failed
+     - 7
+     - 2
+
+Open: the slew misses sit on the same memory read nets as before, made
+longer by the repair's own routing pass, and the clock slew misses at TT on
+the pair gate's leaves. The insertion of 298.1 ps at SS (memory clock pins
+included) is over the 230 ps of the specification's split. Each repair
+round routes every signal net again (34 minutes on eight threads), so the
+next round should buffer the read nets before detailed routing.

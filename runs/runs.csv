@@ -43,3 +43,50 @@ dd23259-dirty,rre_top,floorplan,pass,,,,,,9614.9,0.6447,60576,528
 dd23259-dirty,rre_lane,cts,pass,0.0,0.0,9.7,,,4492.7,0.5549,27353,399
 dd23259-dirty,rre_top,place,pass,0.0,0.0,21.3,0.193,,10325.4,0.6476,68427,630
 dd23259-dirty,rre_lane,cts,pass,0.0,0.0,9.8,,,4448.2,0.553,26749,441
+cef35d3-dirty,rre_top,scan,pass,0.0,0.0,21.3,,,9831.5,0.6469,53389,122
+cef35d3-dirty,rre_lane,synth,pass,,,,,,11864.6188,,22846,16
+cef35d3-dirty,rre_lane,floorplan,pass,,,,,,,0.5299,22847,2
+cef35d3-dirty,rre_top,synth,pass,,,,,,8125.7402,,49389,26
+cef35d3-dirty,rre_lane,place,pass,0.0,0.0,11.5,0.0993,,4265.5,0.5452,28395,97
+cef35d3-dirty,rre_lane,scan,pass,0.0,0.0,11.5,,,4069.2,0.5368,23148,19
+cef35d3-dirty,rre_lane,cts,pass,0.0,0.0,9.8,,,4458.2,0.5534,26887,186
+cef35d3-dirty,rre_lane,grt,pass,0.0,0.0,2.2,0,,4526.3,0.5563,27749,327
+5f2f553-dirty,rre_lane,route,pass,,,,,0,,,,1626
+5f2f553-dirty,rre_lane,final,fail,,,,,,,,,11
+5f2f553-dirty,rre_lane,final,pass,-14.0,-56.1,4.0,,,4526.3,0.5563,27749,66
+5f2f553-dirty,rre_lane,views_SS,pass,,,,,,,,,37
+5f2f553-dirty,rre_lane,views_TT,pass,,,,,,,,,39
+5f2f553-dirty,rre_lane,views_FF,pass,,,,,,,,,45
+5f2f553-dirty,rre_lane,gds,pass,,,,,,,,,8
+5f2f553-dirty,rre_top,floorplan,pass,,,,,,9614.1,0.6444,60548,291
+5f2f553-dirty,rre_top,place,pass,-284.7,-5964.9,24.4,0.194,,10375.4,0.6476,68666,332
+5f2f553-dirty,rre_top,scan,pass,-289.3,-5906.0,24.3,,,9883.5,0.6469,53595,93
+5f2f553-dirty,rre_top,scan,pass,-289.3,-5906.0,24.3,,,9883.5,0.6469,53595,101
+5f2f553-dirty,rre_top,cts,fail,,,,,,,,,36
+5f2f553-dirty,rre_top,cts,fail,,,,,,,,,200
+5f2f553-dirty,rre_lane,cts,pass,0.0,0.0,9.7,,,4481.9,0.5544,27212,137
+708f733-dirty,rre_lane,grt,pass,0.0,0.0,1.8,0,,4564.1,0.5579,28291,240
+708f733-dirty,rre_top,floorplan,pass,,,,,,9614.1,0.6444,60548,270
+708f733-dirty,rre_top,place,pass,-284.7,-5964.9,24.4,0.194,,10375.4,0.6476,68666,345
+708f733-dirty,rre_top,scan,pass,-289.3,-5906.0,24.3,,,9883.5,0.6469,53595,103
+708f733-dirty,rre_lane,route,pass,,,,,0,,,,1670
+708f733-dirty,rre_lane,eco,fail,,,,,,,,,5
+708f733-dirty,rre_top,cts,fail,,,,,,,,,1441
+876a568-dirty,rre_top,cts,pass,-347.2,-23277.3,-105.5,,,11661.1,0.6543,70104,1036
+876a568-dirty,rre_lane,eco,pass,,,,,0,,,,1841
+876a568-dirty,rre_lane,final,pass,0.0,0.0,-6.5,,,4576.2,0.5585,28456,78
+876a568-dirty,rre_lane,views_SS,pass,,,,,,,,,40
+876a568-dirty,rre_lane,views_TT,pass,,,,,,,,,45
+876a568-dirty,rre_lane,views_FF,pass,,,,,,,,,42
+876a568-dirty,rre_lane,gds,pass,,,,,,,,,8
+876a568-dirty,rre_lane,grt,pass,0.0,0.0,10.0,0,,4585.3,0.5588,28467,381
+876a568-dirty,rre_lane,grt,fail,,,,,,,,,123
+876a568-dirty,rre_lane,grt,pass,0.0,0.0,10.0,0,,4573.0,0.5583,28297,302
+876a568-dirty,rre_top,grt,fail,,,,,,,,,1876
+e280ca0-dirty,rre_lane,route,pass,,,,,0,,,,1603
+e280ca0-dirty,rre_lane,eco,pass,,,,,0,,,,2059
+e280ca0-dirty,rre_lane,final,pass,0.0,0.0,1.7,,,4594.5,0.5592,28592,65
+e280ca0-dirty,rre_lane,views_SS,pass,,,,,,,,,35
+e280ca0-dirty,rre_lane,views_TT,pass,,,,,,,,,36
+e280ca0-dirty,rre_lane,views_FF,pass,,,,,,,,,36
+e280ca0-dirty,rre_lane,gds,pass,,,,,,,,,7

@@ -199,7 +199,7 @@ foreach iterm $macro_clocks {
   }
   set macro [$iterm getInst]
   set index [llength [$block getInsts]]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MEMORY_BUFFER)] clkbuf_memory_$index]
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
   $buffer setLocation $x $y

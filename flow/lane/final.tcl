@@ -1,10 +1,11 @@
 source flow/lane/common.tcl
 read_corners {SS FF}
-read_db $::env(LEVEL_DIR)/5_route.odb
+read_db $::env(LEVEL_DIR)/5_2_eco.odb
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 
-# fill, with plain fillers, since decap cells added after routing can break
+# fill, with plain fillers of each threshold voltage, since the filler must
+# match its neighbours' implant and decap cells added after routing can break
 # the spacing to wires
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -1,4 +1,5 @@
 source flow/lane/common.tcl
+source flow/lane/repair.tcl
 read_corners {SS FF}
 read_db $::env(LEVEL_DIR)/4_cts.odb
 set ::clock_tree_built 1
@@ -29,8 +30,15 @@ estimate_parasitics -global_routing
 puts "grt: before repair"
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+
+# Extraction after detailed routing read up to 70% more slew than global
+# routing on the long nets from the memories' read registers, so slew and
+# capacitance are repaired with a margin here, and the repair, which leaves
+# scan flip-flops alone, is followed by buffers beside them.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 global_route_logged -start_incremental
+buffer_far_loads $::env(GRT_SLEW_MARGIN) grt_slew
+buffer_slow_clock_sinks grt_clock
 detailed_placement
 global_route_logged -end_incremental -allow_congestion
 estimate_parasitics -global_routing
@@ -39,10 +47,12 @@ repair_timing -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MAR
   -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 
 # The repair leaves a few hold misses, mostly from the scan inputs, which get
-# a delay cell ahead of the pin, round by round.
+# a delay cell ahead of the pin, round by round. Paths within the floor of a
+# miss get one too, since detailed routing took up to 8 ps from them.
 set delay_cell [lindex $::env(HOLD_CELLS) 0]
+set floor $::env(GRT_HOLD_FLOOR_PS)
 for {set round 0} {$round < 6} {incr round} {
-  set misses [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+  set misses [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $floor]
   if {[llength $misses] == 0} {
     break
   }

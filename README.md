@@ -8,84 +8,92 @@ result, original or rebuilt, completes the read's tag exactly once. It runs at
 1.1 GHz in ASAP7 and is built as two levels: the hardened rebuild lane
 `rre_lane`, placed six times, and the flat top `rre_top`.
 
-![Placed rebuild lane](runs/rre_lane_place.png)
+![Routed rebuild lane](runs/rre_lane_route.png)
 
-The picture is the placed lane (run `lane-place` on the RTL of 60450d6): six
-SRAM macros along the north edge as three facing pairs, the datapath between
-them and the spine edge, where every port is placed.
+The picture is the routed lane (`lane-final` on e280ca0 with the scripts of
+the commit that added it): six SRAM macros along the north edge as three
+facing pairs, the datapath below them and the spine edge along the south,
+where every port is placed.
 
 ## Targets and results
 
-Figures come from the runs named in the last column: the bench and mutant
-runs on commit 18c4063, the lane's flow on the RTL of 60450d6 with the
-scripts of 026b974 (that lane RTL differs from today's only in the form of
-one assertion), and the top's flow on 03ef84c with the top scripts of
-99d8da4. Runs are recorded in `runs/runs.csv`.
+The lane's figures come from its flow to GDS and a full `signoff run` on
+e280ca0 with the scripts committed next to this README; the top's from its
+flow through the clock tree on 876a568 (`runs/rre_top_backend.rst`); the
+bench, coverage and mutants from the sign-off run of the lane and CI on
+876a568. Runs are recorded in `runs/runs.csv`, sign-off figures in
+`runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Rebuild, first peer beat to last drained beat | at most 1,849 cycles | 1,823 | bench `workload` |
 | Lane cycles per rebuild (throughput) | at most 1,849 | 1,736 | bench `workload` |
 | Decision and peer requests after acceptance | at most 12 cycles | 11 | bench `workload`, `burst` |
-| Lane setup slack at placement, SS, 909 ps | -45 ps or better | +93.7 ps | `lane-place` at 60450d6 |
-| Lane outline and utilization | near square, 53% | 155.6 x 151.2 um core, 52.8% | `lane-place` at 60450d6 |
-| Lane static IR at 1.25 x peak, per rail | 0.5% (0.4% at 1.0 x) | 0.114% VDD, 0.092% VSS | `lane-ir` |
-| SLVT share, lane | at most 25% | 0% | `lane-place` at 60450d6 |
-| Top setup slack at placement, SS, 909 ps | -45 ps or better | +7.4 ps | `top-place` at 03ef84c |
-| Top outline | about 2.2:1 | 659.2 x 371.0 um, 1.78:1 (see Open items) | `top-floorplan` at 03ef84c |
-| Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` at 03ef84c |
-| Top static IR at 1.25 x peak, per rail | 2.5% (2.0% at 1.0 x) | 2.19% VDD, 2.20% VSS | `top-ir` at 03ef84c |
-| Line and branch coverage, lane | 90% each | 99.6%, 98.4% | `signoff --only coverage` at b0c2e59 |
-| Line and branch coverage, top | 90% each | 99.8%, 99.1% | `signoff --only coverage` at b0c2e59 |
-| Lane cells after synthesis | about 22,000 | 22,923 | `lane-synth` |
+| Lane setup at SS and hold at FF, extracted | not negative | +28.0 ps, +1.7 ps | `signoff run` of the lane |
+| Lane slew at SS | at most 320 ps | 420.7 ps at 8 pins (open) | `signoff run` of the lane |
+| Lane clock slew at TT | at most 60 ps | 64.9 ps at 7 pins (open) | `signoff run` of the lane |
+| Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% | `signoff run` of the lane |
+| Lane DRC, LVS, routing, equivalence, gate-level bench | clean | pass | `signoff run` of the lane |
+| Lane outline and utilization | near square, 53% | 157.8 x 152.8 um die, 55.9% of the core (fill aside) | `lane-final` |
+| SLVT share | at most 25% | lane 1.9%, top 4.9% after its tree | `lane-final`, `top-cts` |
+| Lane clock insertion at SS | 230 ps in the six-lane split | 298.1 ps, skew 108.0 ps with the memory clock pins (open) | `lane-final` |
+| Flat insertion and skew at SS | at most 595 ps, 100 ps | 976.7 ps, 223.6 ps (open) | `make flat-clock` on the top's clock-tree database, wires estimated |
+| Top timing after its clock tree | not negative | setup -347.2 ps, hold -105.5 ps (open) | `top-cts` |
+| Top outline | about 2.2:1 | 659.2 x 371.0 um, 1.78:1 (open) | `top-floorplan` |
+| Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
+| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 2.32% VDD, 2.29% VSS | `make ir-maps` on the placed top and the routed lane |
+| Scan chains | at most 1,000 flops | lane 8 of 668, top 32 of 498 or 499 | `lane-scan`, `top-scan` |
+| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the top's scan netlist with the routed lane | `make scan-shift` |
+| No control output unknown after reset | passes | passes | `make four-state` on the top's scan netlist |
+| Memory BIST of every stripe buffer | passes in simulation | every lane passes, on the RTL and the final lane netlist | bench `config`, sign-off `gatesim` |
+| Line and branch coverage | 90% each | lane 99.6%, 98.4%; top 99.8%, 99.1% | `signoff --only coverage` |
+| Lane cells after synthesis | about 22,000 | 22,840 | `lane-synth` |
 | Top cells after synthesis (buffers, ties, lanes aside) | 51,000 (1.5 x 34,000) | 45,263 | `top-synth` |
-| Lane clock insertion at SS | at most 180 ps inside the lane (plan); 230 ps in the six-lane split | 225.7 ps, mean 204.5 ps (skew 97.2 ps with the memory clock pins, 48 ps over the registers) | `lane-cts` on dd23259 with this commit's clock tree script, but with a BUFx16f driving the clock port (the committed constraints keep BUFx2), see `runs/rre_lane_backend.rst` |
-| Lane global route, overflow and setup | no overflow, -45 ps or better | 0, +12.2 ps (hold +3.5 ps at FF) | `lane-grt` at 8cc5b0d |
-| Scan chains, lane | at most 1,000 flops | 8 of 668 | `lane-scan` at 8cc5b0d |
-| Flat insertion and skew, detailed routing, DRC, LVS, sign-off | see the specification | not run yet | |
 
-`LANES` is 6. The placed lane holds 23,139 cells and the placed top 52,372
-(taps and the tie cells of the still unstitched scan inputs aside), so six
-lanes give about 191,200 placed cells against the estimate of 193,000;
-seven would give about 216,000 and eight about 240,000.
+`LANES` is 6. The routed lane holds 28,592 cells and the top 70,104 after its
+clock tree, 13,204 of them hold buffers.
 
 ## State
 
 The RTL of both levels is frozen at 03ef84c, and continuous integration
-measures line and branch coverage at both levels from then on.
+measures line and branch coverage at both levels from then on. The design
+is not signed off.
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the reference model and the race protocol
 models (`model/`, `doc/race_model.rst`), the RTL of both levels, the
-testbench (ten runs, all passing; mutants 30 of 30 and 15 of 20 at the lane,
-29 of 30 and 19 of 20 at the top), constraints for both modes at both
-levels, and both levels' flows through placement with their trial IR runs
-(`runs/rre_lane_placement.rst`, `runs/rre_top_placement.rst`).
+testbench, constraints for both modes at both levels, the lane's flow to GDS
+with its routed-database repair (`runs/rre_lane_backend.rst`), and the
+project's own gate-level and physical checks (`doc/verification.rst`).
+The lane's full sign-off run passes 25 checks and fails two, which stand in
+`signoff/pending`.
 
 Open:
 
-- With six lanes the top's outline comes to 1.78:1, against the
-  specification's 2.2:1. The 2.2:1 outline assumes four lane columns (the
-  same scripts give 2.24:1 with eight lanes), and six lanes were chosen to
-  come nearest the cell estimate. The outline was not padded.
-- The placement figures rest on ideal clocks and on the kit's typical-only
-  SRAM model, so they are estimates. The top's IR run takes each lane's
-  power from the plan (42 mW), not from a workload.
-- Gate-level simulation and the sign-off checks after placement have not
-  been run.
-- The lane's clock tree reaches 225.7 ps at SS, over the plan's 180 ps
-  inside the lane. The specification (section Clocking) moves the split to
-  365 ps for the top and 230 ps for the lane within the unchanged 595 ps flat
-  target; the flat insertion and skew have not been measured yet.
-- The lane's detailed routing has not finished: the earlier attempt ran over
-  three hours at four threads and was stopped. The flow's default global-route
-  adjustment of 0.5 on every layer overflowed at the memories' M4 pins and the
-  spine's M5 ports, so the adjustments are now set by layer (0.45 on M2 down
-  to 0.2 on M5 and M6), which routed globally with no overflow and +11.8 ps
-  of setup at SS (`lane-grt` on cef35d3 with this commit's settings). The
-  top's scan, clock tree and routing, GDS, the own scan-shift, four-state,
-  flat timing and IR-map scripts and the full sign-off run have not been done.
-  The design is not signed off.
+- Lane: slew at eight pins of the memory read nets and clock slew at TT at
+  seven pins (`signoff/pending`), and its clock insertion of 298.1 ps
+  against the 230 ps of the six-lane split.
+- Top: its clock tree misses the flat insertion and skew and leaves setup
+  and hold misses, so it is held at the global-route gate and has no route,
+  GDS or sign-off run. The worst setup paths run from the lane scan ports of
+  the east column to top ports on the west edge at half the period. The
+  outline is 1.78:1 against 2.2:1, since six lanes fill three lane columns
+  (`signoff/pending`).
+- Own checks: `flat-clock` and `flat-timing` have run only on the top's
+  clock-tree database with estimated wires. `flat-clock-fault` was seen to
+  fail on its bad input; `flat-timing-fault` could not be shown, because the
+  good inputs already miss setup inside the first lane. `scan-shift` and
+  `four-state` have run on the top's scan-stage netlist, not on a final one,
+  and `targets` fails while the top has no final database.
+- `make signoff` and `make handoff` have not been run, since the top has no
+  GDS yet.
+- Mutant survivors at the lane (BIST element check, bank conflict, drain
+  reset and the product gate's enable) pass the bars and have no better
+  test yet. The rebuilt-data ports' `tlast` and `tuser` come from an
+  unreset buffer and are left out of the four-state check. `test_mode` is
+  an unread input of the lane.
+
+## Building
 
 ## Building
 
@@ -99,7 +107,12 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 kit in `$FLOW_HOME`, and the
 | `make ci` | the test command: lock, design, bench and mutants at both levels, the lane through placement, early sign-off of both levels, and the floorplan and scan target check |
 | `make lane-place`, `make top-place` | a level's flow up to the stage named |
 | `make lane-ir`, `make top-ir` | a level's trial static IR drop |
-| `make lane-scan`, `make lane-cts`, `make lane-grt` | the lane's scan chains, clock tree and global route |
+| `make lane-scan`, `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-eco`, `make lane-final` | the lane's scan chains, clock tree, global and detailed route, routed-database repair, fill and extraction |
+| `make lane-views` | the lane's LEF and its Liberty views at SS, TT and FF |
+| `make top-scan` to `make top-gds` | the top's stages after placement |
+| `make scan-shift`, `make four-state`, `make flat-timing`, `make flat-clock`, `make ir-maps`, `make targets` | the project's own checks, each with a `-fault` target that must see it fail |
+| `make signoff` | every level to GDS, `signoff run` at both levels and the own checks |
+| `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make model` | the Murphi models and the reference model's self-test |
 | `make bench` | the testbench through `signoff` |
 | `make images` | the layout pictures in `runs/` |
