@@ -79,6 +79,8 @@ export GDS_ALLOW_EMPTY := fakeram.*
 # scan chains
 export SCAN_MAX_LENGTH := 1000
 export SCAN_SYNC_FIRST_STAGE := sync\.chain\[0\]_reg
+# the top's scan ports pass an AND gate with scan_en
+export SCAN_PORT_GATE := AND2x2_ASAP7_75t_L
 
 # clock tree and its timing repair
 export CTS_GATE := ICGx2_ASAP7_75t_SL

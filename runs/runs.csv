@@ -90,3 +90,8 @@ e280ca0-dirty,rre_lane,views_SS,pass,,,,,,,,,35
 e280ca0-dirty,rre_lane,views_TT,pass,,,,,,,,,36
 e280ca0-dirty,rre_lane,views_FF,pass,,,,,,,,,36
 e280ca0-dirty,rre_lane,gds,pass,,,,,,,,,7
+e9fc11f-dirty,rre_top,floorplan,pass,,,,,,9614.1,0.6444,60548,266
+e9fc11f-dirty,rre_top,place,pass,-305.7,-6345.6,24.9,0.194,,10372.7,0.6476,68604,314
+e9fc11f-dirty,rre_top,scan,pass,0.0,0.0,25.2,,,9892.6,0.647,53731,54
+e9fc11f-dirty,rre_top,tree,pass,,,,,,,,,750
+e9fc11f-dirty,rre_top,cts,pass,-116.6,-7761.2,-67.5,,,12125.0,0.6563,73680,728

@@ -21,6 +21,17 @@ proc read_top_constraints {} {
     unset_case_analysis [get_ports $port]
     set_false_path -from [get_ports $port]
   }
+  # With scan_en free, the scan port gates would pass the chain ends, and the
+  # lane chains' hops to the west edge would be timed against the mission
+  # clock. In mission mode scan_en is 0 and each gate's output is constant
+  # (sign-off's func mode propagates it); in shift the period is 10 ns, which
+  # sign-off times. So the flow leaves setup through the gates untimed and
+  # keeps their hold checks. The four-state run checks every scan_out at 0
+  # in mission mode.
+  set gates [get_pins -quiet {scan_in_gate_*/A scan_out_gate_*/A}]
+  if {[llength $gates] > 0} {
+    set_false_path -setup -through $gates
+  }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -147,6 +147,159 @@ if {$register_root eq "" || [llength [$root getITerms]] != 1} {
 }
 lassign [$register_root getLocation] register_x register_y
 set_propagated_clock [all_clocks]
+
+# The tree builder balances its gated and free branches coarsely: on the
+# routed lane's views the leaves' mean arrivals spread from 550 to 703 ps,
+# and the late hub leaves cost 13,204 hold buffers and still missed hold by
+# 105 ps at FF. Each leaf that is early against a percentile of the
+# registers' arrivals waits behind small buffers ahead of its input, in as
+# many as its gap and the first pad's measured delay call for. Later leaves
+# stay as they are.
+proc leaf_arrivals {} {
+  set leaves [dict create]
+  set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set times [flop_arrivals SS]
+  foreach flop $flops time $times {
+    set net [[sta::sta_to_db_pin [get_pins [get_full_name $flop]/CLK]] getNet]
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      dict lappend leaves [$driver getName] $time
+    }
+  }
+  return $leaves
+}
+
+proc leaf_input {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [get_pins $name/A]
+  } elseif {[string match ICG* $master]} {
+    return [get_pins $name/CLK]
+  }
+  return ""
+}
+
+proc pad_leaf {name count} {
+  global leaf_pads
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findInst $name] getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::env(TOP_CLOCK_LEAF_PAD) -load_pins [leaf_input $name] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name clock_leaf_pad_$leaf_pads -net_name clock_leaf_pad_net_$leaf_pads
+    incr leaf_pads
+  }
+}
+
+# The aim is set once, since the moves and pads shift the percentile.
+estimate_parasitics -placement
+set leaves [leaf_arrivals]
+set times [lsort -real [concat {*}[dict values $leaves]]]
+set target [lindex $times [expr {int([llength $times] * $::env(TOP_CLOCK_LEAF_PCT) / 100.0)}]]
+
+# Late leaves of the free branch: the tree builder fed some leaves in the
+# hub over a repeated wire of about 200 um from a fourth-level buffer, and
+# their registers were clocked 60 to 70 ps after the rest at SS and FF. Each
+# such leaf takes its clock instead from the free branch's buffer that brings
+# it nearest the aim from below, allowing 0.45 ps an um of wire, and the pads
+# below make up the rest. Leaves behind a clock gate stay on their gate.
+proc free_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[free_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+set free [free_buffers $root]
+set free_names [lmap inst $free {$inst getName}]
+set root_time [root_arrival SS]
+set sources {}
+foreach inst $free {
+  if {![dict exists $leaves [$inst getName]]} {
+    set arrival [expr {[lindex [clock_arrivals [get_pins [$inst getName]/Y] SS] 0] - $root_time}]
+    lappend sources [list $inst $arrival]
+  }
+}
+set moved 0
+dict for {name arrivals} $leaves {
+  set late [expr {[mean $arrivals] - $target}]
+  if {$late <= $::env(TOP_CLOCK_TOLERANCE_PS) || [lsearch -exact $free_names $name] < 0} {
+    continue
+  }
+  set leaf [$block findInst $name]
+  set input [expr {[lindex [clock_arrivals [get_pins $name/A] SS] 0] - $root_time}]
+  set own [expr {[mean $arrivals] - $input}]
+  lassign [$leaf getLocation] x y
+  set best ""
+  foreach source $sources {
+    lassign $source inst arrival
+    lassign [$inst getLocation] sx sy
+    set distance [expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}]
+    set estimate [expr {$arrival + 0.45 * $distance + $own}]
+    if {$estimate <= $target && $distance <= $::env(TOP_CLOCK_LEAF_REACH)
+        && ($best eq "" || $estimate > $best_estimate)} {
+      set best $inst
+      set best_estimate $estimate
+    }
+  }
+  if {$best ne ""} {
+    set pin [$leaf findITerm A]
+    $pin disconnect
+    $pin connect [[$best findITerm Y] getNet]
+    incr moved
+  }
+}
+puts [format "cts: %d late leaves of the free branch moved to earlier buffers" $moved]
+
+set leaf_pads 0
+set leaf_delay 0.0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set leaves [leaf_arrivals]
+  set times [lsort -real [concat {*}[dict values $leaves]]]
+  set means [dict map {name arrivals} $leaves {mean $arrivals}]
+  puts [format "cts: leaves %.1f to %.1f ps, %d registers, aimed at %.1f ps (%s%%), %d pads so far" \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+    [llength $times] $target $::env(TOP_CLOCK_LEAF_PCT) $leaf_pads]
+  if {$round == 1} {
+    # the first round gave every padded leaf one pad: read its delay
+    set gains {}
+    dict for {name arrival} $first_means {
+      lappend gains [expr {[dict get $means $name] - $arrival}]
+    }
+    set leaf_delay [expr {max(3.0, [mean $gains])}]
+    puts [format "cts: a leaf pad adds %.1f ps" $leaf_delay]
+  }
+  set padded 0
+  set first_means [dict create]
+  dict for {name arrival} $means {
+    set gap [expr {$target - $arrival}]
+    if {$gap <= $::env(TOP_CLOCK_TOLERANCE_PS) || [leaf_input $name] eq ""} {
+      continue
+    }
+    if {$round == 0} {
+      set count 1
+      dict set first_means $name $arrival
+    } else {
+      set count [expr {round($gap / $leaf_delay)}]
+    }
+    if {$count > 0} {
+      pad_leaf $name $count
+      incr padded
+    }
+  }
+  if {$padded == 0} {
+    break
+  }
+}
+puts "cts: $leaf_pads leaf pads"
+detailed_placement
+
 estimate_parasitics -placement
 set tree_latency [mean [flop_arrivals SS]]
 puts [format "cts: register tree root at (%.1f, %.1f) um, %.1f ps to the registers on average" \
@@ -307,27 +460,9 @@ puts "cts: before repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# timing repair at both corners, with the kit's delay cells for hold
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100 \
-  -max_buffer_percent $::env(MAX_BUFFER_PERCENT) -verbose
-detailed_placement
-check_placement -verbose
-check_supplies
+set handle [open $reports/4_0_tree.json w]
+puts $handle "{\"leaf_pads\": $leaf_pads, \"pad_buffers\": $pads, \"lane_tree_min_ps\": [format %.1f $lane_earliest],\
+  \"lane_tree_max_ps\": [format %.1f $lane_latest]}"
+close $handle
+write_db $::env(LEVEL_DIR)/4_0_tree.odb
 
-# tree and slack
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  report_clock_latency -scenes $corner -digits 1 > $reports/4_cts_latency_$corner.txt
-}
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.txt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/4_cts_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/4_cts_drv.txt
-
-set figures [stage_figures {SS FF}]
-dict set figures lane_tree_min_ps [format %.1f $lane_earliest]
-dict set figures lane_tree_max_ps [format %.1f $lane_latest]
-dict set figures pad_buffers $pads
-puts "cts: $figures"
-write_figures $reports/4_cts.json $figures
-write_db $::env(LEVEL_DIR)/4_cts.odb

@@ -34,7 +34,7 @@ detailed_placement
 global_route_logged -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) -repair_tns 100 \
+repair_timing -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(TOP_HOLD_MARGIN_PS) -repair_tns 100 \
   -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 global_route_logged -start_incremental
 detailed_placement
@@ -74,9 +74,9 @@ write_db $::env(LEVEL_DIR)/5_1_grt.odb
 if {$overflow > 0} {
   utl::error FLW 31 "global routing left an overflow of $overflow"
 }
-if {[dict get $figures setup_SS_ps] < $::env(GRT_WNS_LIMIT_PS)} {
+if {[dict get $figures setup_SS_ps] < $::env(TOP_GRT_WNS_LIMIT_PS)} {
   utl::error FLW 32 "setup slack at SS is [dict get $figures setup_SS_ps] ps after global routing,\
-    worse than $::env(GRT_WNS_LIMIT_PS) ps"
+    worse than $::env(TOP_GRT_WNS_LIMIT_PS) ps"
 }
 if {[dict get $figures hold_FF_ps] < 0} {
   utl::error FLW 34 "hold slack at FF is [dict get $figures hold_FF_ps] ps after global routing"

@@ -157,6 +157,54 @@ for index, chain in enumerate(chains):
                output_net(block, chain[-1]), out_net)
 
 ties = sum(release_tie(block, block.findNet(name)) for name in sorted(released))
+
+# Every scan port passes an AND gate with scan_en beside its port buffer. In
+# mission mode scan_en is 0, so the chain ends hold still: no scan port
+# toggles, and no lane chain's 300 to 600 um hop to the west edge is timed
+# against the mission clock (sign-off's func mode holds scan_en at 0 and the
+# gates' outputs are constant). In shift the gates pass the chains.
+gate_master = db.findMaster(os.environ["SCAN_PORT_GATE"])
+enable_net = block.findBTerm(os.environ["SCAN_ENABLE_PORT"]).getNet()
+
+
+def port_buffer(net, direction):
+    pins = [pin for pin in net.getITerms()
+            if (pin.isInputSignal() if direction == "input" else pin.isOutputSignal())]
+    if len(pins) != 1 or not is_buffer(pins[0].getInst()):
+        raise SystemExit(f"scan: {net.getName()} has no single port buffer")
+    return pins[0].getInst()
+
+
+def add_gate(name, inst, data_net, gated_net):
+    gate = odb.dbInst_create(block, gate_master, name)
+    gate.setLocation(*inst.getLocation())
+    gate.setPlacementStatus("PLACED")
+    gate.findITerm("A").connect(data_net)
+    gate.findITerm("B").connect(enable_net)
+    gate.findITerm("Y").connect(gated_net)
+
+
+gates = 0
+for index in range(top_chains + len(lanes) * lane_chains):
+    # input: after the port's buffer, ahead of all its loads
+    buffer = port_buffer(block.findBTerm(f"scan_in[{index}]").getNet(), "input")
+    data_net = next(pin.getNet() for pin in buffer.getITerms() if pin.isOutputSignal())
+    gated_net = odb.dbNet_create(block, f"scan_in_gated_{index}")
+    for pin in [pin for pin in data_net.getITerms() if pin.isInputSignal()]:
+        pin.disconnect()
+        pin.connect(gated_net)
+    add_gate(f"scan_in_gate_{index}", buffer, data_net, gated_net)
+    # output: ahead of the port's buffer
+    buffer = port_buffer(block.findBTerm(f"scan_out[{index}]").getNet(), "output")
+    pin = next(pin for pin in buffer.getITerms() if pin.isInputSignal())
+    data_net = pin.getNet()
+    gated_net = odb.dbNet_create(block, f"scan_out_gated_{index}")
+    pin.disconnect()
+    pin.connect(gated_net)
+    add_gate(f"scan_out_gate_{index}", buffer, data_net, gated_net)
+    gates += 2
+print(f"scan: {gates} scan port gates")
+
 enables = buffer_enable(block, os.environ["SCAN_ENABLE_PORT"], buffer_master)
 test_loads = buffer_enable(block, "test_mode", buffer_master)
 print(f"scan: {len(chains)} top chains, {sum(map(len, chains))} flops, {ties} tie cells removed, "

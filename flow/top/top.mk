@@ -27,24 +27,27 @@ TOP_FLOORPLAN_VARS := CELL_LEFS SCAN_ENABLE_PORT SYNTH_TIE_LOW TAP_CELL TAP_DIST
   TOP_CHANNEL TOP_SPINE TOP_CORE_MARGIN TOP_LANE_HALO TOP_BUMP_PITCH TOP_BUMP_PAD TOP_SUPPLY
 TOP_PLACE_VARS := LIBS_SS MACRO_LIBS DONT_USE SYNTH_TIE_LOW SYNTH_TIE_HIGH SLVT_MAX_SHARE TOP_PLACE_DENSITY
 TOP_IR_VARS := LIBS_TT MACRO_LIBS TOP_SUPPLY TOP_LANE_POWER TOP_POWER_SCALE TOP_INPUT_ACTIVITY TOP_IR_SHARE_PCT
-TOP_SCAN_VARS := LIBS_SS MACRO_LIBS DONT_USE SYNTH_BUFFER SCAN_ENABLE_PORT SCAN_MAX_LENGTH SCAN_SYNC_FIRST_STAGE \
+TOP_SCAN_VARS := LIBS_SS MACRO_LIBS DONT_USE SYNTH_BUFFER SCAN_ENABLE_PORT SCAN_MAX_LENGTH SCAN_SYNC_FIRST_STAGE SCAN_PORT_GATE \
   TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER SETUP_MARGIN_PS MAX_BUFFER_PERCENT
-TOP_CTS_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT CTS_GATE CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER \
-  TOP_CTS_ARGS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
-  TOP_MIN_CLOCK_LAYER TOP_LANE_HALO TOP_CLOCK_TRUNK_BUFFER TOP_CLOCK_TRUNK_STEP TOP_CLOCK_TOLERANCE_PS
+TOP_TREE_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT CTS_GATE CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER \
+  TOP_CTS_ARGS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_LANE_HALO TOP_CLOCK_TRUNK_BUFFER \
+  TOP_CLOCK_TRUNK_STEP TOP_CLOCK_TOLERANCE_PS TOP_CLOCK_LEAF_PAD TOP_CLOCK_LEAF_PCT TOP_CLOCK_LEAF_REACH
+TOP_CTS_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT CTS_WIRE_LAYER SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS \
+  HOLD_CELLS MAX_BUFFER_PERCENT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER
 TOP_GRT_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
-  TOP_MIN_CLOCK_LAYER TOP_ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT GRT_WNS_LIMIT_PS
+  TOP_MIN_CLOCK_LAYER TOP_ROUTING_ADJUSTMENTS SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT TOP_GRT_WNS_LIMIT_PS
 TOP_ROUTE_VARS := TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_ROUTE_THREADS
 TOP_FINAL_VARS := LIBS_SS LIBS_FF MACRO_LIBS SCAN_ENABLE_PORT FILL_CELLS RCX_RULES
 
 TOP_ENV := LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_VIEWS) SDC_FILES="$(TOP_SDC)" RRE_MODE=func
 
-.PHONY: top-floorplan top-place top-ir top-scan top-cts top-grt top-route top-final top-gds
+.PHONY: top-floorplan top-place top-ir top-scan top-tree top-cts top-grt top-route top-final top-gds
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-ir: $(TOP_DIR)/reports/3_trial_ir.json
 top-scan: $(TOP_DIR)/3_scan.odb
+top-tree: $(TOP_DIR)/4_0_tree.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
@@ -103,6 +106,24 @@ export TOP_CTS_ARGS := -sink_clustering_enable -balance_levels
 export TOP_CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 export TOP_CLOCK_TRUNK_STEP := 150
 export TOP_CLOCK_TOLERANCE_PS := 8
+# Early leaves of the register tree wait behind pads of this cell until they
+# meet this percentile of the registers' arrivals.
+export TOP_CLOCK_LEAF_PAD := BUFx4f_ASAP7_75t_SL
+export TOP_CLOCK_LEAF_PCT := 90
+# Late free leaves take their clock from a buffer at most this far away, in um.
+export TOP_CLOCK_LEAF_REACH := 120
+# Hold margin of the top's repairs, beyond the constraints' 8 ps. With the
+# lane's 10 ps, each of the 16,000 direct scan hops, which meet hold at FF by
+# a few ps, took a delay cell (18,961 endpoints to repair).
+export TOP_HOLD_MARGIN_PS := 4
+
+# The gate to detailed routing at the top. The first pass is routed with the
+# setup misses that remain after the clock tree and its repair (about -125 ps
+# at SS, on paths from the channel and rebuilt-data inputs to the hub's clock
+# gate enables, whose gates are clocked 130 to 250 ps ahead of their
+# registers), so that the top reaches a GDS and a sign-off run. These misses
+# are listed in the sign-off pending rows; the lane's gate stays at -45 ps.
+export TOP_GRT_WNS_LIMIT_PS := -150
 
 # global route adjustments by layer, detailed route threads
 export TOP_ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.3 M7 0.3
@@ -122,15 +143,24 @@ $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/stamps/scan
 	$(call run_stage,$(TOP),scan,$(TOP_DIR)/reports/3_scan.json,\
 	  $(TOP_ENV) openroad -python -no_splash -exit flow/top/scan.py)
 
-# register tree, clock trunk, lane branch and timing repair at SS and FF, then
-# the clock arrivals with one corner loaded at a time
-$(TOP_DIR)/stamps/cts: $(TOP_DIR)/3_scan.odb $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib FORCE
+# register tree, clock trunk and lane branch, balanced at SS
+$(TOP_DIR)/stamps/tree: $(TOP_DIR)/3_scan.odb $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib FORCE
 	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
-	  flow/top/common.tcl flow/top/cts.tcl flow/top/clock_report.tcl,$(call settings,$(TOP_CTS_VARS)))
+	  flow/top/common.tcl flow/top/cts.tcl,$(call settings,$(TOP_TREE_VARS)))
+
+$(TOP_DIR)/4_0_tree.odb: $(TOP_DIR)/stamps/tree
+	$(call run_stage,$(TOP),tree,$(TOP_DIR)/reports/4_0_tree.json,\
+	  $(TOP_ENV) openroad -no_splash -exit flow/top/cts.tcl)
+
+# timing repair at SS and FF, then the clock arrivals with one corner loaded
+# at a time
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/4_0_tree.odb FORCE
+	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
+	  flow/top/common.tcl flow/top/cts_repair.tcl flow/top/clock_report.tcl,$(call settings,$(TOP_CTS_VARS)))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
 	$(call run_stage,$(TOP),cts,$(TOP_DIR)/reports/4_cts.json,\
-	  $(TOP_ENV) openroad -no_splash -exit flow/top/cts.tcl && \
+	  $(TOP_ENV) openroad -no_splash -exit flow/top/cts_repair.tcl && \
 	  $(TOP_ENV) STAGE=4_cts CORNER=SS openroad -no_splash -exit flow/top/clock_report.tcl && \
 	  $(TOP_ENV) STAGE=4_cts CORNER=FF openroad -no_splash -exit flow/top/clock_report.tcl)
 

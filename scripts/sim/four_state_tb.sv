@@ -198,9 +198,12 @@ module four_state_tb;
       $display("four_state_tb: edge %0d: %s", edge_count, text);
   endfunction
 
-  // Nothing may be unknown once the reset has acted, and nothing is offered or granted while
-  // the engine is in reset.
+  // Nothing may be unknown once the reset has acted, nothing is offered or granted while
+  // the engine is in reset, and no scan output moves in mission mode.
   task automatic check_outputs(bit in_reset);
+    // the scan port gates hold every chain end at 0 in mission mode, from the first edge
+    if (scan_en === 1'b0 && scan_out !== '0)
+      fail($sformatf("scan_out %h with scan_en low", scan_out));
     if (edge_count >= TOP_RESET_DELAY + 1 && $isunknown(control))
       fail({"unknown:", unknown_controls()});
     if (edge_count >= LANE_RESET_DELAY + 1)
