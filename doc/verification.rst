@@ -75,8 +75,19 @@ sets those edges.
 they are read only with ``tvalid`` and come from the merge buffer, which is not
 reset.
 
+With ``scan_en`` low, every ``scan_out`` must also read 0 from the first
+edge on. Every scan port of the top passes an AND gate with ``scan_en``
+beside its port buffer (added by the top's scan stage), so that no chain end
+moves in mission mode. The flow times no setup through these gates (its
+constraints leave ``scan_en`` free for hold repair); sign-off's ``func`` mode
+holds ``scan_en`` at 0, which makes the gates' outputs constant, and its
+``shift`` mode times the chain ends against half the 10 ns period. This check
+is the testbench assertion behind the flow's exception.
+
 ``make four-state-fault`` holds ``rst_n`` high throughout and passes only when
-the check fails.
+the check fails. ``make four-state-scan-fault`` ties the ``scan_en`` input of
+the gate at ``scan_out[0]`` high in a copy of the top netlist and passes only
+when the scan output check fails.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -166,6 +166,78 @@ at ``lanes[5].lane/scan_in[7]`` (-389.6 ps), whose port is on the west edge.
 Hold repair started on 4,084 endpoints at -86.9 ps and had not finished its
 first pass after ten minutes, so the run was stopped and wrote no database.
 
+Second pass: gated scan ports and a balanced register tree
+----------------------------------------------------------
+
+Run on 25e9fc0 (``top-scan``, ``top-tree``, ``top-cts``), on the same
+routed lane's views. Three causes of the first pass's misses were taken in
+turn.
+
+Scan ports in mission mode. The worst setup paths ran from the lane scan
+outputs of the east column to ``scan_out`` ports on the west edge at half the
+period, and from ``scan_in`` ports to the lanes' first scan flops (-347.2 ps
+and -317.2 ps). Each of the 160 scan ports now passes an AND gate with
+``scan_en`` beside its port buffer. Sign-off's ``func`` mode holds
+``scan_en`` at 0, so these paths carry a constant there, and ``shift`` times
+them at half of 10 ns; the four-state run checks every ``scan_out`` at 0 in
+mission mode. After the scan stage, setup at SS on placement estimates went
+from -305.7 ps to +2.5 ps.
+
+Late leaves of the register tree. The leaves' mean arrivals spread from 379
+to 543 ps after the tree's root. Every leaf that is early against the 90th
+percentile of the register arrivals (469.5 ps) now waits behind BUFx4f pads
+ahead of its input, 12.5 ps each, in as many as its gap calls for. Leaves
+that are late take their clock from the free branch's buffer that brings
+them nearest the aim from below within 120 um (66 leaves, which the tree
+builder had fed over a 200 um repeated wire from a fourth-level buffer);
+leaves behind a clock gate stay on their gate. The leaves then spread from
+455 to 504 ps, with 4,752 pads.
+
+Hold margin. With the lane's margin of 10 ps, hold repair started on 18,961
+endpoints, since each of the 16,000 direct scan hops meets hold at FF by a
+few ps only, and it stalled at -61 ps on a hop into a late leaf. The top's
+repairs now use 4 ps beyond the constraints' 8 ps of uncertainty.
+
+``CTS_ARGS``'s ``-balance_levels`` is reported obsolete by the tree builder
+(CTS-0132) and has no effect; the top's setting still names it.
+
+.. list-table:: Tree and repair at SS (FF), placement estimates, clock on M5
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - First pass (e9fc11f)
+     - Second pass (25e9fc0)
+   * - Top registers, min / mean / max
+     - 549.4 / 609.6 / 703.4 ps
+     - 623.1 / 650.7 / 672.3 ps
+   * - Lane clock pins
+     - 417.8 to 434.5 ps
+     - 417.4 to 434.1 ps
+   * - Flat insertion, skew (lane registers from the view)
+     - 703.4 ps, 182.7 ps
+     - 710.8 ps, 130.2 ps (FF 547.7 ps, 100.2 ps)
+   * - Setup at SS, before and after repair
+     - -358.1 ps, -347.2 ps
+     - -196.2 ps, -124.9 ps (TNS -7.5 ns)
+   * - Hold at FF, before and after repair
+     - -136.5 ps, -105.5 ps
+     - -79.7 ps, -30.5 ps (SS +4.6 ps)
+   * - Hold buffers, cells
+     - 13,204, 70,104
+     - 4,502, 73,412
+
+The remaining setup misses end at the hub's clock gate enables: from the
+channel ``valid`` inputs (500 ps of the period outside) and ``rbd1_tready``
+to the entry and head gates of the channel and merge buffers (-124.9 ps),
+and from hub registers to the lane gates (``hub.lane[3].gate``, -222 ps
+before repair). Each gate drives 130 to 144 registers through a tree of its
+own, so it is clocked 130 to 250 ps before them and its enable loses that
+much of the period. The remaining hold misses at FF are scan hops between
+race-table registers whose clocks part by up to 108 ps at FF while they
+meet at SS: the pads and the moved leaves are balanced at SS, and wire and
+cell delays scale apart between the corners.
+
 Not done
 --------
 

@@ -11,7 +11,7 @@ SCAN_SHIFT = python3 scripts/sim/scan_shift.py --cells $(SIM_CELLS) --ram $(SIM_
   --timeout $(SIM_TIMEOUT)
 FOUR_STATE = python3 scripts/sim/four_state.py --cells $(SIM_CELLS) --ram $(SIM_RAM) --timeout $(SIM_TIMEOUT)
 
-.PHONY: scan-shift scan-shift-fault four-state four-state-fault sim-netlists
+.PHONY: scan-shift scan-shift-fault four-state four-state-fault four-state-scan-fault sim-netlists
 
 # kit cell models for Icarus, at every threshold voltage
 $(SIM_CELLS): scripts/sim/kit_cells.py
@@ -55,6 +55,22 @@ four-state-fault: $(SIM_CELLS)
 	  echo "four-state-fault: PASS, the run without reset fails the check ($(SIM_DIR)/four_state_fault.log)"; \
 	else \
 	  echo "four-state-fault: FAIL, the check did not fail without reset ($(SIM_DIR)/four_state_fault.log)"; exit 1; \
+	fi
+
+# the same on a netlist whose first scan port gate takes a constant 1 in place
+# of scan_en, which must fail the mission-mode check of the scan outputs
+four-state-scan-fault: $(SIM_CELLS)
+	@mkdir -p $(SIM_DIR)/four_state_scan_fault
+	@sed '/ scan_out_gate_0 (/,/;/s/\.B([^)]*)/.B(1'"'"'b1)/' $(SIM_TOP_NETLIST) > $(SIM_DIR)/four_state_scan_fault/rre_top.v
+	@if cmp -s $(SIM_TOP_NETLIST) $(SIM_DIR)/four_state_scan_fault/rre_top.v; then \
+	  echo "four-state-scan-fault: FAIL, no scan port gate to break in $(SIM_TOP_NETLIST)"; exit 1; fi
+	@status=0; \
+	$(FOUR_STATE) --netlists $(SIM_DIR)/four_state_scan_fault/rre_top.v $(SIM_LANE_NETLIST) \
+	  --out $(SIM_DIR)/four_state_scan_fault > $(SIM_DIR)/four_state_scan_fault.log || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "scan_out .* with scan_en low" $(SIM_DIR)/four_state_scan_fault/simulation.log; then \
+	  echo "four-state-scan-fault: PASS, the broken gate fails the check ($(SIM_DIR)/four_state_scan_fault.log)"; \
+	else \
+	  echo "four-state-scan-fault: FAIL, the check did not fail on a broken gate ($(SIM_DIR)/four_state_scan_fault.log)"; exit 1; \
 	fi
 
 # netlists of earlier stages, for runs before the final ones exist
