@@ -125,6 +125,10 @@ export TOP_HOLD_MARGIN_PS := 4
 # are listed in the sign-off pending rows; the lane's gate stays at -45 ps.
 export TOP_GRT_WNS_LIMIT_PS := -150
 
+# delay cell for the hold misses left after global routing, and its delay at FF in ps
+export TOP_HOLD_MEND_CELL := HB2xp67_ASAP7_75t_R
+export TOP_HOLD_MEND_PS := 20
+
 # global route adjustments by layer, detailed route threads
 export TOP_ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.3 M7 0.3
 export TOP_ROUTE_THREADS := 8
@@ -169,9 +173,19 @@ $(TOP_DIR)/stamps/grt: $(TOP_DIR)/4_cts.odb FORCE
 	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
 	  flow/top/common.tcl flow/top/global_route.tcl,$(call settings,$(TOP_GRT_VARS)))
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/grt
-	$(call run_stage,$(TOP),grt,$(TOP_DIR)/reports/5_1_grt.json,\
+$(TOP_DIR)/5_0_grt.odb: $(TOP_DIR)/stamps/grt
+	$(call run_stage,$(TOP),grt,$(TOP_DIR)/reports/5_0_grt.json,\
 	  $(TOP_ENV) openroad -no_splash -exit flow/top/global_route.tcl)
+
+# delay cells for the hold misses that the repair leaves, and the gate to
+# detailed routing
+$(TOP_DIR)/stamps/mend: $(TOP_DIR)/5_0_grt.odb FORCE
+	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
+	  flow/top/common.tcl flow/top/hold_mend.tcl,$(call settings,$(TOP_GRT_VARS) TOP_HOLD_MEND_CELL TOP_HOLD_MEND_PS))
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/mend
+	$(call run_stage,$(TOP),mend,$(TOP_DIR)/reports/5_1_grt.json,\
+	  $(TOP_ENV) openroad -no_splash -exit flow/top/hold_mend.tcl)
 
 $(TOP_DIR)/stamps/route: $(TOP_DIR)/5_1_grt.odb FORCE
 	@$(call stamp,$@,$< flow/top/common.tcl flow/top/detail_route.tcl,$(call settings,$(TOP_ROUTE_VARS)))

@@ -95,8 +95,6 @@ Open:
 
 ## Building
 
-## Building
-
 The project needs the installed tools: OpenROAD, Yosys (with `read_slang`),
 Verilator, Icarus Verilog, KLayout, the ASAP7 kit in `$FLOW_HOME`, and the
 `signoff` command, which is the project's sign-off. `make model` needs rumur
@@ -109,8 +107,8 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 kit in `$FLOW_HOME`, and the
 | `make lane-ir`, `make top-ir` | a level's trial static IR drop |
 | `make lane-scan`, `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-eco`, `make lane-final` | the lane's scan chains, clock tree, global and detailed route, routed-database repair, fill and extraction |
 | `make lane-views` | the lane's LEF and its Liberty views at SS, TT and FF |
-| `make top-scan` to `make top-gds` | the top's stages after placement |
-| `make scan-shift`, `make four-state`, `make flat-timing`, `make flat-clock`, `make ir-maps`, `make targets` | the project's own checks, each with a `-fault` target that must see it fail |
+| `make top-scan`, `make top-tree`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-gds` | the top's stages after placement: scan chains and scan port gates, clock tree, its repair, global route with the hold mend and the gate to detailed routing, detailed route, fill and extraction, stream |
+| `make scan-shift`, `make four-state`, `make flat-timing`, `make flat-clock`, `make ir-maps`, `make targets` | the project's own checks, each with a `-fault` target that must see it fail (`four-state` has two: `four-state-fault` and `four-state-scan-fault`) |
 | `make signoff` | every level to GDS, `signoff run` at both levels and the own checks |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make model` | the Murphi models and the reference model's self-test |
