@@ -37,6 +37,11 @@ proc hold_misses {margin} {
   return $misses
 }
 
+# insert_buffer legalizes each new cell, which needs the detailed placer's
+# grid: without a placement pass in this session it stopped on a floating
+# point exception (dpl::Opendp::pointOffMacro)
+detailed_placement
+
 set margin $::env(TOP_HOLD_MARGIN_PS)
 set delay $::env(TOP_HOLD_MEND_PS)
 set mended 0
@@ -49,14 +54,23 @@ for {set round 0} {$round < 3} {incr round} {
   }
   unset_dont_use [get_lib_cells $::env(TOP_HOLD_MEND_CELL)]
   global_route_logged -start_incremental
+  # With routed estimates loaded, each insertion rerouted globally
+  # (updateDirtyRoutes) and 2,661 took over 20 minutes, so the cells go in on
+  # placement estimates and the routes are brought up to date once a round.
+  estimate_parasitics -placement
+  # setup slack of every endpoint first, before the insertions retime them
+  set plan {}
   foreach miss $misses {
     lassign $miss pin slack
     set count [expr {int(ceil(($margin - $slack) / $delay))}]
     set setup [get_property [get_pins $pin] slack_max]
     if {$setup ne "INF" && $setup < 2.0 * $count * $delay} {
       lappend skipped $pin
-      continue
+    } else {
+      lappend plan $pin $count
     }
+  }
+  foreach {pin count} $plan {
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $::env(TOP_HOLD_MEND_CELL) -load_pins [get_pins $pin] \
         -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended

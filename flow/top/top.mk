@@ -53,7 +53,7 @@ top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
-images: runs/$(TOP)_place.png
+images: runs/$(TOP)_place.png runs/$(TOP)_route.png
 
 # outline, lanes, pins, taps, grid and bumps
 $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/1_synth.v $(LANE_VIEWS)/$(LANE).lef FORCE
@@ -77,6 +77,14 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place
 
 $(TOP_DIR)/stamps/image: $(TOP_DIR)/3_place.odb FORCE
 	@$(call stamp,$@,$< flow/top/image.tcl)
+
+$(TOP_DIR)/stamps/image_route: $(TOP_DIR)/6_final.odb FORCE
+	@$(call stamp,$@,$< flow/top/image_route.tcl)
+
+runs/$(TOP)_route.png: $(TOP_DIR)/stamps/image_route
+	LEVEL_DIR=$(TOP_DIR) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/top/image_route.tcl > $(TOP_DIR)/logs/image_route.log 2>&1
+	convert $@ -colors 48 $@
 
 runs/$(TOP)_place.png: $(TOP_DIR)/stamps/image
 	LEVEL_DIR=$(TOP_DIR) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
