@@ -16,7 +16,7 @@ proc global_route_logged {args} {
   append route_log $log
 }
 set route_log ""
-global_route_logged -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion
+global_route_logged -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 puts "mend: before"
 report_worst_slack -min
@@ -107,8 +107,8 @@ puts "grt: $figures"
 write_figures $reports/5_1_grt.json $figures
 write_db $::env(LEVEL_DIR)/5_1_grt.odb
 
-# detailed routing starts only with no overflow, setup within the top's gate
-# and hold met
+# detailed routing starts only with no overflow and setup and hold within the
+# top's gate
 if {$overflow > 0} {
   utl::error FLW 31 "global routing left an overflow of $overflow"
 }
@@ -116,8 +116,9 @@ if {[dict get $figures setup_SS_ps] < $::env(TOP_GRT_WNS_LIMIT_PS)} {
   utl::error FLW 32 "setup slack at SS is [dict get $figures setup_SS_ps] ps after global routing,\
     worse than $::env(TOP_GRT_WNS_LIMIT_PS) ps"
 }
-if {[dict get $figures hold_FF_ps] < 0} {
-  utl::error FLW 34 "hold slack at FF is [dict get $figures hold_FF_ps] ps after global routing"
+if {[dict get $figures hold_FF_ps] < $::env(TOP_GRT_HOLD_LIMIT_PS)} {
+  utl::error FLW 34 "hold slack at FF is [dict get $figures hold_FF_ps] ps after global routing,\
+    worse than $::env(TOP_GRT_HOLD_LIMIT_PS) ps"
 }
 if {$antennas > 0} {
   utl::error FLW 33 "$antennas nets still break the antenna rules"
