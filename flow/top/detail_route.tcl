@@ -3,7 +3,10 @@ read_db $::env(LEVEL_DIR)/5_1_grt.odb
 set reports $::env(LEVEL_DIR)/reports
 
 set_thread_count $::env(TOP_ROUTE_THREADS)
-top_layers
+# layers only: the platform's RC settings need a Liberty, which this session
+# does not read
+set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
+  -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/5_route_drc.rpt -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 check_antennas -report_file $reports/5_route_antennas.txt
