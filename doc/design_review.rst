@@ -93,7 +93,9 @@ case, its severity, the fix, and the run that covers it.
      - 380 ps to any lane pin and 180 ps inside the lane, trunk tapped at
        the hub.
      - ``make flat-clock``; the top's tree does not meet the split yet
-       (lane pins at 418 to 435 ps), see the README
+       (lane pins at 417 to 434 ps on the tree step's estimates; flat
+       insertion 962.4 ps and skew 157.1 ps on the global-route database of
+       722f750), see the README
    * - R12
      - The top's 2.0% IR share did not hold with real bumps at 13 mA each.
      - medium

@@ -37,7 +37,10 @@ agree with the count of flip-flops and inverters on the chain. The length and
 the first and last flip-flop of each chain must also agree with the scan
 stage's report (``reports/scan_chains.txt`` of each level), every lane chain
 must pass through its own lane and no other flip-flop, and no chain may hold
-more than 1,000 flip-flops.
+more than 1,000 flip-flops. The netlist trace follows a chain through
+buffers, inverters and the top's scan port gates (the AND gates named
+``scan_in_gate_N`` and ``scan_out_gate_N``, entered at their chain input),
+which ``scan_en`` opens in shift.
 
 ``make scan-shift-fault`` ties low the scan input of the middle flip-flop of
 lane chain 3 and passes only when the check fails on that chain.

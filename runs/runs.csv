@@ -95,3 +95,9 @@ e9fc11f-dirty,rre_top,place,pass,-305.7,-6345.6,24.9,0.194,,10372.7,0.6476,68604
 e9fc11f-dirty,rre_top,scan,pass,0.0,0.0,25.2,,,9892.6,0.647,53731,54
 e9fc11f-dirty,rre_top,tree,pass,,,,,,,,,750
 e9fc11f-dirty,rre_top,cts,pass,-116.6,-7761.2,-67.5,,,12125.0,0.6563,73680,728
+6852113-dirty,rre_top,grt,pass,-132.0,-4275.9,-49.4,0,,12117.9,0.6563,73473,1123
+6852113-dirty,rre_top,mend,fail,,,,,,,,,196
+9537e83-dirty,rre_top,mend,fail,,,,,,,,,353
+9537e83-dirty,rre_top,mend,fail,,,,,,,,,371
+aaed49a-dirty,rre_top,mend,pass,-176.4,-6400.2,-32.1,0,,12345.7,0.6572,76598,373
+aaed49a-dirty,rre_top,route,fail,,,,,,,,,1

@@ -4,6 +4,10 @@ TOKEN = re.compile(r"\\(\S+)\s|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|([A-Za-z_][\w$]*)
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
+# the top's scan port gates: an AND of the chain (pin A) with scan_en, which
+# passes the chain in shift
+SCAN_GATE = re.compile(r"^scan_(in|out)_gate_\d+$")
+AND_GATE = re.compile(r"^AND2")
 
 
 class Module:
@@ -113,7 +117,7 @@ def parse(paths):
 
 
 def next_stages(modules, module, net, in_prefix, out_prefix):
-    """Every scan input reached from a net through buffers and inverters.
+    """Every scan input reached from a net through buffers, inverters and scan port gates.
 
     Returns (kind, where, inversions) for each: kind "flop" (an SI pin), "child" (an input of a
     lower level's instance whose name starts with in_prefix) or "port" (an output port whose
@@ -137,7 +141,8 @@ def next_stages(modules, module, net, in_prefix, out_prefix):
                     found.append(("child", (instance, port_bit), inversions))
             elif SCAN_FLOP.match(master) and pin == "SI":
                 found.append(("flop", instance, inversions))
-            elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
+            elif ((BUFFER.match(master) or INVERTER.match(master)) and pin == "A") or \
+                    (AND_GATE.match(master) and SCAN_GATE.match(instance.lstrip("\\")) and pin == "A"):
                 for output in pins.get("Y", []):
                     pending.append((module.find(output), inversions + (1 if INVERTER.match(master) else 0)))
     return found

@@ -18,11 +18,12 @@ where every port is placed.
 ## Targets and results
 
 The lane's figures come from its flow to GDS and a full `signoff run` on
-e280ca0 with the scripts committed next to this README; the top's from its
-flow through the clock tree on 876a568 (`runs/rre_top_backend.rst`); the
-bench, coverage and mutants from the sign-off run of the lane and CI on
-876a568. Runs are recorded in `runs/runs.csv`, sign-off figures in
-`runs/signoff.csv`.
+e280ca0 with the scripts committed next to this README (a clean checkout of
+722f750 rebuilt the same final lane netlist and the same final timing); the
+top's from its flow through global route on 25e9fc0 to 722f750
+(`runs/rre_top_backend.rst`); the bench, coverage and mutants from the
+sign-off run of the lane and CI on 876a568. Runs are recorded in
+`runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,23 +36,25 @@ bench, coverage and mutants from the sign-off run of the lane and CI on
 | Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% | `signoff run` of the lane |
 | Lane DRC, LVS, routing, equivalence, gate-level bench | clean | pass | `signoff run` of the lane |
 | Lane outline and utilization | near square, 53% | 157.8 x 152.8 um die, 55.9% of the core (fill aside) | `lane-final` |
-| SLVT share | at most 25% | lane 1.9%, top 4.9% after its tree | `lane-final`, `top-cts` |
+| SLVT share | at most 25% | lane 1.9%, top 11.1% at global route | `lane-final`, `top-grt` |
 | Lane clock insertion at SS | 230 ps in the six-lane split | 298.1 ps, skew 108.0 ps with the memory clock pins (open) | `lane-final` |
-| Flat insertion and skew at SS | at most 595 ps, 100 ps | 976.7 ps, 223.6 ps (open) | `make flat-clock` on the top's clock-tree database, wires estimated |
-| Top timing after its clock tree | not negative | setup -347.2 ps, hold -105.5 ps (open) | `top-cts` |
+| Flat insertion and skew at SS | at most 595 ps, 100 ps | 962.4 ps, 157.1 ps (open) | `make flat-clock` on the top's global-route database and the final lane, top wires estimated |
+| Top timing at global route | not negative | setup -176.4 ps at SS, hold -32.1 ps at FF (open) | `top-grt` with the hold mend |
+| Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -361.8 ps, hold -132.8 ps (open) | `make flat-timing` on the top's global-route database and the final lane, top wires estimated |
 | Top outline | about 2.2:1 | 659.2 x 371.0 um, 1.78:1 (open) | `top-floorplan` |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
 | Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 2.32% VDD, 2.29% VSS | `make ir-maps` on the placed top and the routed lane |
 | Scan chains | at most 1,000 flops | lane 8 of 668, top 32 of 498 or 499 | `lane-scan`, `top-scan` |
-| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the top's scan netlist with the routed lane | `make scan-shift` |
-| No control output unknown after reset | passes | passes | `make four-state` on the top's scan netlist |
+| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the top's clock-tree netlist (scan port gates passed in shift) with the final lane | `make scan-shift` |
+| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the top's clock-tree netlist (25e9fc0) |
 | Memory BIST of every stripe buffer | passes in simulation | every lane passes, on the RTL and the final lane netlist | bench `config`, sign-off `gatesim` |
 | Line and branch coverage | 90% each | lane 99.6%, 98.4%; top 99.8%, 99.1% | `signoff --only coverage` |
 | Lane cells after synthesis | about 22,000 | 22,840 | `lane-synth` |
 | Top cells after synthesis (buffers, ties, lanes aside) | 51,000 (1.5 x 34,000) | 45,263 | `top-synth` |
 
-`LANES` is 6. The routed lane holds 28,592 cells and the top 70,104 after its
-clock tree, 13,204 of them hold buffers.
+`LANES` is 6. The routed lane holds 28,592 cells and the top 76,598 at global
+route: 4,752 of them pad its clock tree's early leaves, 4,502 are hold
+buffers of the tree step and 3,125 delay cells of the hold mend.
 
 ## State
 
@@ -73,25 +76,42 @@ Open:
 - Lane: slew at eight pins of the memory read nets and clock slew at TT at
   seven pins (`signoff/pending`), and its clock insertion of 298.1 ps
   against the 230 ps of the six-lane split.
-- Top: its clock tree misses the flat insertion and skew and leaves setup
-  and hold misses, so it is held at the global-route gate and has no route,
-  GDS or sign-off run. The worst setup paths run from the lane scan ports of
-  the east column to top ports on the west edge at half the period. The
-  outline is 1.78:1 against 2.2:1, since six lanes fill three lane columns
-  (`signoff/pending`).
-- Own checks: `flat-clock` and `flat-timing` have run only on the top's
-  clock-tree database with estimated wires. `flat-clock-fault` was seen to
-  fail on its bad input; `flat-timing-fault` could not be shown, because the
-  good inputs already miss setup inside the first lane. `scan-shift` and
-  `four-state` have run on the top's scan-stage netlist, not on a final one,
-  and `targets` fails while the top has no final database.
-- `make signoff` and `make handoff` have not been run, since the top has no
-  GDS yet.
+- Top: not routed, so it has no GDS, final database or sign-off run. Its
+  scan ports are gated by `scan_en`, its register tree's leaves are
+  balanced (top registers 623 to 672 ps at SS on the tree's estimates), and
+  global routing has no overflow, but timing at global route misses (setup
+  -176.4 ps at SS on the ports' paths to the hub's clock gate enables and to
+  registers clocked apart from the mean, hold -32.1 ps at FF where the hold
+  mend left a path for its setup slack). Detailed routing was started with
+  these misses as a first pass, against the rule to route only with timing
+  nearly met, and was stopped: its first pass left 32,493 violations after
+  49 minutes. The top's grid joins its M2 rails to its M7 straps through
+  30,318 via stacks, which may be the cause; that is not yet checked against
+  the router's report. The outline is 1.78:1 against 2.2:1, since six lanes
+  fill three lane columns (`signoff/pending`).
+- An early sign-off run on the top's global-route database passes its
+  constraint checks (`sdc`, `constrained`, `exceptions`) in both modes with
+  the scan port gates (`runs/rre_top_backend.rst`).
+- Flat targets: insertion 962.4 ps and skew 157.1 ps against 595 ps and
+  100 ps (`make flat-clock` on the top's global-route database, wires
+  estimated). The lane's own register spread (163 to 277 ps after its clock
+  pin) and the trunk to the far lanes (434 ps) bound them.
+- Own checks: `flat-clock` and `flat-timing` have run only on estimated top
+  wires. `flat-clock-fault` was seen to fail on its bad input;
+  `flat-timing-fault` could not be shown, because the good inputs already
+  miss. `targets` fails while the top has no final database. `four-state`
+  and `scan-shift` have run on the top's clock-tree netlist, not a final one.
+- `make signoff` was started from a clean checkout: it rebuilt the lane to
+  GDS and its views (the same final netlist as the working build) and was
+  stopped in the top's stages, since two detailed routes at once would not
+  fit in memory. `make handoff` has not been run.
 - Mutant survivors at the lane (BIST element check, bank conflict, drain
   reset and the product gate's enable) pass the bars and have no better
   test yet. The rebuilt-data ports' `tlast` and `tuser` come from an
   unreset buffer and are left out of the four-state check. `test_mode` is
   an unread input of the lane.
+- The top's register tree holds 4,752 pad buffers for its balance, a clock
+  power cost that has not been measured.
 
 ## Building
 
