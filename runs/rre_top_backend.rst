@@ -282,7 +282,7 @@ The mend cost setup where it padded the fan-out of ``rbd1_tready``: its
 registers are clocked up to 45 ps after the mean arrival, from which the
 port's budgets count, so the same input misses hold at one register and
 setup at another. The gate to detailed routing was set at -200 ps setup
-and -40 ps hold for this first pass, against the brief's rule to route
+and -40 ps hold for this first pass, against the project's rule to route
 only with timing nearly met, so that the top reaches a GDS and a full
 sign-off run; the misses stand in the pending rows.
 

@@ -128,7 +128,7 @@ export TOP_HOLD_MARGIN_PS := 4
 # The gate to detailed routing at the top. This first pass is routed with
 # the misses that remain after the clock tree, its repair and the hold mend
 # (setup -176.4 ps at SS and hold -32.1 ps at FF on global-route estimates),
-# so that the top reaches a GDS and a full sign-off run; the brief's rule is
+# so that the top reaches a GDS and a full sign-off run; the project's rule is
 # to route only with timing nearly met, and this pass does not meet it. The
 # setup misses run from the channel and rebuilt-data inputs to the hub's
 # clock gate enables and registers, whose clocks part from the mean by up to
