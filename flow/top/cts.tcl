@@ -100,19 +100,91 @@ foreach iterm [$root getITerms] {
 }
 puts "cts: [llength $lane_pins] lane clock pins held off the register tree"
 
-# The gates drive banks of 144 flops, so each is swapped for a stronger cell
-# of the same function, as at the lane.
-set gate_master [[ord::get_db] findMaster $::env(CTS_GATE)]
+# Each gate drives its registers itself (below), so it is swapped for a
+# stronger cell of the same function.
+set gate_master [[ord::get_db] findMaster $::env(TOP_CLOCK_GATE_CELL)]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
   }
 }
+
+# A gate over 130 to 144 registers took a subtree of 130 to 144 ps at SS, so
+# its clock pin was that much ahead of the registers and its enable had that
+# much less time from the ports. Each gate with more registers than
+# TOP_CLOCK_GATE_SINKS is split into copies by location (halving the longer
+# side of each group's box), every copy on the same clock, enable and test
+# enable nets, placed at the middle of its registers.
+proc sink_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+  set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
+  set half [expr {int(round([llength $sinks] * floor($groups / 2.0) / $groups))}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [sink_groups [lrange $sorted $half end] $limit]]
+}
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [sink_groups $sinks $::env(TOP_CLOCK_GATE_SINKS)]
+  set index 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {round([mean $xs])}]
+    set y [expr {round([mean $ys])}]
+    if {$index == 0} {
+      $inst setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$inst getName]_copy$index"]
+      set net [odb::dbNet_create $block "[$gclk getName]_copy$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        set source [[$inst findITerm $pin] getNet]
+        if {$source ne "NULL"} {
+          [$copy findITerm $pin] connect $source
+        }
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr gate_copies
+    }
+    incr index
+  }
+}
+global_connect
+puts "cts: $gate_copies clock gate copies, at most $::env(TOP_CLOCK_GATE_SINKS) registers a gate"
 detailed_placement
 
-# register tree, and its own latency from its root buffer
+# Register tree, and its own latency from its root buffer. Only the port's
+# net gets a tree: with every net built, each gate copy of 36 registers got
+# two levels of buffers below it (five BUFx16f), and its clock pin stayed
+# 120 ps ahead of the registers' mean. Unlisted, the gated nets keep their
+# gate as their only driver.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -repair_clock_nets \
-  {*}$::env(TOP_CTS_ARGS)
+  -clk_nets [$root getName] {*}$::env(TOP_CTS_ARGS)
 report_cts -out_file $reports/4_cts_tree.txt
 
 # The tree builder repeats the long wire from the port to the tree's root.
@@ -190,6 +262,38 @@ proc pad_leaf {name count} {
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
       -buffer_name clock_leaf_pad_$leaf_pads -net_name clock_leaf_pad_net_$leaf_pads
     incr leaf_pads
+  }
+}
+
+proc pad_gate {name count} {
+  global leaf_pads
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findInst $name] getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::env(TOP_CLOCK_LEAF_PAD) -load_pins [get_pins $name/CLK] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name clock_leaf_pad_$leaf_pads -net_name clock_leaf_pad_net_$leaf_pads
+    incr leaf_pads
+  }
+}
+
+# the clock gate above a leaf, through buffers only, or none
+proc gate_above {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  while {1} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst $driver
   }
 }
 
@@ -277,9 +381,43 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set padded 0
   set first_means [dict create]
+  # A gate whose leaves are all early waits behind the pads itself, by its
+  # earliest leaf's gap, so that its clock pin comes later and its enable has
+  # the time; its leaves then take only what is left.
+  set gate_gaps [dict create]
+  set gate_leaves [dict create]
+  dict for {name arrival} $means {
+    set gate [gate_above $name]
+    if {$gate ne ""} {
+      set gap [expr {$target - $arrival}]
+      if {![dict exists $gate_gaps $gate] || $gap < [dict get $gate_gaps $gate]} {
+        dict set gate_gaps $gate $gap
+      }
+      dict lappend gate_leaves $gate $name
+    }
+  }
+  set held {}
+  dict for {gate gap} $gate_gaps {
+    if {$gap <= $::env(TOP_CLOCK_TOLERANCE_PS)} {
+      continue
+    }
+    if {$round == 0} {
+      set count 1
+      foreach name [dict get $gate_leaves $gate] {
+        dict set first_means $name [dict get $means $name]
+      }
+    } else {
+      set count [expr {round($gap / $leaf_delay)}]
+    }
+    if {$count > 0} {
+      pad_gate $gate $count
+      incr padded
+      lappend held {*}[dict get $gate_leaves $gate]
+    }
+  }
   dict for {name arrival} $means {
     set gap [expr {$target - $arrival}]
-    if {$gap <= $::env(TOP_CLOCK_TOLERANCE_PS) || [leaf_input $name] eq ""} {
+    if {$gap <= $::env(TOP_CLOCK_TOLERANCE_PS) || [leaf_input $name] eq "" || $name in $held} {
       continue
     }
     if {$round == 0} {

@@ -52,24 +52,27 @@ for {set round 0} {$round < 3} {incr round} {
   if {[llength $misses] == 0} {
     break
   }
+  # Setup slack of every endpoint first, on the routed estimates and before
+  # the insertions retime them. Each cell costs its SS delay there, about
+  # three times its FF delay: with the FF delay counted, three cells put a
+  # register 111 ps past setup.
+  set plan {}
+  foreach miss $misses {
+    lassign $miss pin slack
+    set count [expr {int(ceil(($margin - $slack) / $delay))}]
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$setup ne "INF" && $setup < $count * $::env(TOP_HOLD_MEND_SS_PS) + $::env(SETUP_MARGIN_PS)} {
+      lappend skipped $pin
+    } else {
+      lappend plan $pin $count
+    }
+  }
   unset_dont_use [get_lib_cells $::env(TOP_HOLD_MEND_CELL)]
   global_route_logged -start_incremental
   # With routed estimates loaded, each insertion rerouted globally
   # (updateDirtyRoutes) and 2,661 took over 20 minutes, so the cells go in on
   # placement estimates and the routes are brought up to date once a round.
   estimate_parasitics -placement
-  # setup slack of every endpoint first, before the insertions retime them
-  set plan {}
-  foreach miss $misses {
-    lassign $miss pin slack
-    set count [expr {int(ceil(($margin - $slack) / $delay))}]
-    set setup [get_property [get_pins $pin] slack_max]
-    if {$setup ne "INF" && $setup < 2.0 * $count * $delay} {
-      lappend skipped $pin
-    } else {
-      lappend plan $pin $count
-    }
-  }
   foreach {pin count} $plan {
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $::env(TOP_HOLD_MEND_CELL) -load_pins [get_pins $pin] \

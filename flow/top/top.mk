@@ -31,7 +31,8 @@ TOP_SCAN_VARS := LIBS_SS MACRO_LIBS DONT_USE SYNTH_BUFFER SCAN_ENABLE_PORT SCAN_
   TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER SETUP_MARGIN_PS MAX_BUFFER_PERCENT
 TOP_TREE_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT CTS_GATE CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER \
   TOP_CTS_ARGS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_LANE_HALO TOP_CLOCK_TRUNK_BUFFER \
-  TOP_CLOCK_TRUNK_STEP TOP_CLOCK_TOLERANCE_PS TOP_CLOCK_LEAF_PAD TOP_CLOCK_LEAF_PCT TOP_CLOCK_LEAF_REACH
+  TOP_CLOCK_TRUNK_STEP TOP_CLOCK_TOLERANCE_PS TOP_CLOCK_LEAF_PAD TOP_CLOCK_LEAF_PCT TOP_CLOCK_LEAF_REACH \
+  TOP_CLOCK_GATE_SINKS TOP_CLOCK_GATE_CELL
 TOP_CTS_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT CTS_WIRE_LAYER SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS \
   HOLD_CELLS MAX_BUFFER_PERCENT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER
 TOP_GRT_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
@@ -110,7 +111,7 @@ export TOP_MIN_CLOCK_LAYER := M4
 # The register tree clusters its sinks itself. With the lane's fixed clusters
 # of 30 within 60 um, the hub's channel buffers hung on a repeated wire and
 # were clocked 90 ps after the rest.
-export TOP_CTS_ARGS := -sink_clustering_enable -balance_levels
+export TOP_CTS_ARGS := -sink_clustering_enable
 export TOP_CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 export TOP_CLOCK_TRUNK_STEP := 150
 export TOP_CLOCK_TOLERANCE_PS := 8
@@ -120,6 +121,10 @@ export TOP_CLOCK_LEAF_PAD := BUFx4f_ASAP7_75t_SL
 export TOP_CLOCK_LEAF_PCT := 90
 # Late free leaves take their clock from a buffer at most this far away, in um.
 export TOP_CLOCK_LEAF_REACH := 120
+# registers under one clock gate at most, larger banks split by location, and
+# the gate cell, which drives its registers without a tree below it
+export TOP_CLOCK_GATE_SINKS := 36
+export TOP_CLOCK_GATE_CELL := ICGx5_ASAP7_75t_SL
 # Hold margin of the top's repairs, beyond the constraints' 8 ps. With the
 # lane's 10 ps, each of the 16,000 direct scan hops, which meet hold at FF by
 # a few ps, took a delay cell (18,961 endpoints to repair).
@@ -141,6 +146,8 @@ export TOP_GRT_HOLD_LIMIT_PS := -40
 # delay cell for the hold misses left after global routing, and its delay at FF in ps
 export TOP_HOLD_MEND_CELL := HB2xp67_ASAP7_75t_R
 export TOP_HOLD_MEND_PS := 20
+# and its delay at SS in ps, which the setup slack of a mended path must cover
+export TOP_HOLD_MEND_SS_PS := 65
 
 # global route adjustments by layer, detailed route threads
 export TOP_ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.3 M7 0.3
@@ -197,7 +204,7 @@ $(TOP_DIR)/5_0_grt.odb: $(TOP_DIR)/stamps/grt
 # detailed routing
 $(TOP_DIR)/stamps/mend: $(TOP_DIR)/5_0_grt.odb FORCE
 	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
-	  flow/top/common.tcl flow/top/hold_mend.tcl,$(call settings,$(TOP_GRT_VARS) TOP_HOLD_MEND_CELL TOP_HOLD_MEND_PS TOP_GRT_WNS_LIMIT_PS TOP_GRT_HOLD_LIMIT_PS))
+	  flow/top/common.tcl flow/top/hold_mend.tcl,$(call settings,$(TOP_GRT_VARS) TOP_HOLD_MEND_CELL TOP_HOLD_MEND_PS TOP_HOLD_MEND_SS_PS TOP_GRT_WNS_LIMIT_PS TOP_GRT_HOLD_LIMIT_PS))
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/mend
 	$(call run_stage,$(TOP),mend,$(TOP_DIR)/reports/5_1_grt.json,\
