@@ -19,6 +19,21 @@ set route_log ""
 global_route_logged -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 puts "mend: before"
+report_worst_slack -max
+report_worst_slack -min
+
+# This session's global route is the one that detailed routing follows, and
+# its wires differ from the previous stage's incremental ones: the previous
+# stage's -37.6 ps read -91.5 ps here on the same cells. Setup is repaired
+# again on these routes before the hold rounds.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
+  -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+global_route_logged -start_incremental
+detailed_placement
+global_route_logged -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts "mend: after setup repair"
+report_worst_slack -max
 report_worst_slack -min
 
 # Hold at the routed estimates, mended here rather than by repair_timing,
