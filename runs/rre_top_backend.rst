@@ -199,7 +199,7 @@ few ps only, and it stalled at -61 ps on a hop into a late leaf. The top's
 repairs now use 4 ps beyond the constraints' 8 ps of uncertainty.
 
 ``CTS_ARGS``'s ``-balance_levels`` is reported obsolete by the tree builder
-(CTS-0132) and has no effect; the top's setting still names it.
+(CTS-0132) and has no effect; the split-gate commit drops it.
 
 .. list-table:: Tree and repair at SS (FF), placement estimates, clock on M5
    :header-rows: 1
@@ -308,34 +308,228 @@ flat-clock`` reads 962.4 ps of insertion and 157.1 ps of skew, and ``make
 flat-timing`` setup -361.8 ps at SS and hold -132.8 ps at FF, both worst
 across the lane boundary.
 
-Detailed route, stopped
------------------------
+Split clock gates and a second setup repair (to the mend)
+---------------------------------------------------------
 
-The detailed router (8 threads) ended its first pass after 48 minutes 52
-seconds with 32,493 violations, at a peak of 35 GB, and was stopped in its
-second pass, since the remaining passes could not end within this pass's
-time. The router's log at this verbosity gives no breakdown by rule, and
-its violation report is written only at the end, so the rules were not read.
+Run from the first pass's scan database (``3_scan.odb``, same lane views)
+through ``top-tree``, ``top-cts``, ``top-grt`` and the mend, in a build of
+its own, with the scripts of 3435721 (the split gates and the mend's setup
+test, mend at -91.5 ps) and c4501c6 (the mend's second setup repair). Not
+routed: the first pass's detailed route held the memory.
+
+Cause. Each of the 86 clock gates (hub channel entries, hub lane gates,
+merge buffer entries and heads) drove 130 to 144 registers over 15 to
+140 um through two or three levels of tree of its own, so its clock pin was
+clocked 130 to 250 ps before its registers and its enable, mostly from the
+channel ``valid`` inputs and ``rbd1_tready``, lost that much of the period.
+
+Fix. Each gate with more than 36 registers is split by location into copies
+(258 new), halving the longer side of each group's box, every copy on the
+gate's clock, enable and test enable nets and placed at the middle of its
+registers. The copies are ICGx5 and drive their registers themselves: the
+tree builder is given only the port's net (``-clk_nets``), since with every
+net built each copy still got two levels of BUFx16f below it and stayed
+120 ps ahead of the mean. Early leaves below a gate are padded ahead of the
+gate's clock pin rather than at each leaf. The hold mend read each
+endpoint's setup slack on placement estimates against the delay cell's FF
+delay (20 ps), about a third of its SS cost, so three cells once put a
+register 111 ps past setup; it now reads the routed estimates and counts
+65 ps a cell at SS. A fresh global route in the mend's session read
+-91.5 ps where the previous stage's incremental routes read -37.6 ps on the
+same cells (a probe rerouted ``5_0_grt.odb`` alone and read the same
+-91.5 ps), so the mend repairs setup on its own route before the hold
+rounds. ``global_route -critical_nets_percentage 10`` was tried there and
+changed nothing, since the route has no overflow to resolve.
+
+.. list-table:: First pass and the split-gate trial, SS setup and FF hold
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - First pass (25e9fc0 to aaed49a)
+     - Split gates (trial)
+   * - Clock gates, leaf pads
+     - 86, 4,752
+     - 344, 871
+   * - After the tree's repair (placement estimates): setup, TNS, hold
+     - -124.9 ps, -7.5 ns, -30.5 ps
+     - -77.3 ps, -3.3 ns, -11.6 ps
+   * - Cells, area, SLVT share after the tree's repair
+     - 73,412, 12,103 um2, 11.1%
+     - 61,541, 10,675 um2, 3.6%
+   * - After the mend (its own global route): setup, TNS, hold
+     - -176.4 ps, -6.4 ns, -32.1 ps
+     - -75.0 ps, -1.9 ns, -20.9 ps
+   * - Cells after the mend, mend cells
+     - 76,598, 3,125
+     - 63,698, 2,073
+
+The worst setup paths after the trial's mend all start at ``rbd1_tready``,
+whose port lies on the south edge about 160 um from the merge logic that
+it feeds (a 124 ps wire stage alone on the mend's route), against 455 ps
+of the period outside; they end at the merge head gates (-75.0 ps), the
+merge arbiter's registers and ``drain_credit`` (-62 ps). The worst hold
+misses (-20.9 ps at FF) are the channel buffers' write selects, left for
+their setup slack. In the trial's own mend, 54 endpoints were left so.
+
+Detailed route, stopped twice
+-----------------------------
+
+The first attempt (722f750, 8 threads) ended its first pass after 48
+minutes 52 seconds with 32,493 violations, at a peak of 35 GB, and was
+stopped in its second pass.
 
 The supply wiring of the global-route database holds 30,318 via stacks from
 the M2 rails to the M7 straps, each with a landing shape on M5 and M6 and
 cut arrays on every layer between (``add_pdn_connect -layers {M2 M7}`` in
-the top's grid), counted from the database by a probe. Their number is
-close to the violation count, and global routing models them only through
-its layer adjustments. The lane's grid reaches its rails from M5 and M6
-alone and routed clean. That the stacks cause the violations is a
-hypothesis, not yet checked against the router's report.
+the top's grid), counted from the database by a probe. The router's log
+counts the violations by layer after its first pass: most lie on M2 and M3
+(M2 eolKeepOut 9,078, Recheck 4,047, Short 1,651, EOL 1,451; M3 Short 3,441,
+Metal Spacing 1,974), and the cut layers hold few (V3 524, V4 333 and V5 10
+cut spacing). Against wire length, the top's first pass left 29 violations
+a millimetre (32,493 on 1,121 mm) and the lane's 36 (10,457 on 294 mm), and
+the lane's route converged. So the via stacks are not shown to be the
+cause; the count follows the top's size.
+
+The second attempt (a321d47, ``top-route``, the same global-route database
+and 8 threads) bounds the router at 20 iterations and keeps the routed
+database with its violations for the final stage and sign-off's ``drc``.
+It ran 4 hours 31 minutes and was stopped in its tenth iteration, since the
+remaining iterations (about ten minutes each by then) could not end, with
+the final stage, the GDS and a sign-off run after them, within the time
+left for this pass. It wrote no database and no violation report.
+
+.. list-table:: Second attempt, from the router's log
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Iteration
+     - Minutes
+     - Violations after it
+     - Peak memory
+   * - 0
+     - 46.6
+     - 32,493
+     - 35.5 GB
+   * - 1
+     - 76.6
+     - 6,720
+     - 39.4 GB
+   * - 2
+     - 63.5
+     - 6,081
+     - 39.9 GB
+   * - 3
+     - 42.2
+     - 441
+     - 39.9 GB
+   * - 4
+     - 16.4
+     - 90
+     -
+   * - 5 to 8
+     - 5.6, 3.8, 2.8, 2.8
+     - 58, 55, 54, 54
+     -
+   * - 9 (stubborn tiles)
+     - stopped after about 10
+     - 54 at its end of pass
+     -
+
+The last 54 all lie on M3 (42 metal spacing, 12 shorts), the same count for
+four iterations. Their shapes were not read, since the report is written
+only at the end. Wire stayed at 1,120 mm, of which M2 to M4 carry 930 mm,
+M5 112, M6 66 and M7 8: the top's upper layers are nearly unused.
+
+Split clock gates and a second setup repair (to the mend)
+---------------------------------------------------------
+
+Run from the first pass's scan database (``3_scan.odb``, same lane views)
+through ``top-tree``, ``top-cts``, ``top-grt`` and the mend, in a build of
+its own, with the scripts of 3435721 (the split gates and the mend's setup
+test, mend at -91.5 ps) and c4501c6 (the mend's second setup repair). Not
+routed: the first pass's detailed route held the memory.
+
+Cause. Each of the 86 clock gates (hub channel entries, hub lane gates,
+merge buffer entries and heads) drove 130 to 144 registers over 15 to
+140 um through two or three levels of tree of its own, so its clock pin was
+clocked 130 to 250 ps before its registers and its enable, mostly from the
+channel ``valid`` inputs and ``rbd1_tready``, lost that much of the period.
+
+Fix. Each gate with more than 36 registers is split by location into copies
+(258 new), halving the longer side of each group's box, every copy on the
+gate's clock, enable and test enable nets and placed at the middle of its
+registers. The copies are ICGx5 and drive their registers themselves: the
+tree builder is given only the port's net (``-clk_nets``), since with every
+net built each copy still got two levels of BUFx16f below it and stayed
+120 ps ahead of the mean. Early leaves below a gate are padded ahead of the
+gate's clock pin rather than at each leaf. The hold mend read each
+endpoint's setup slack on placement estimates against the delay cell's FF
+delay (20 ps), about a third of its SS cost, so three cells once put a
+register 111 ps past setup; it now reads the routed estimates and counts
+65 ps a cell at SS. A fresh global route in the mend's session read
+-91.5 ps where the previous stage's incremental routes read -37.6 ps on the
+same cells (a probe rerouted ``5_0_grt.odb`` alone and read the same
+-91.5 ps), so the mend repairs setup on its own route before the hold
+rounds. ``global_route -critical_nets_percentage 10`` was tried there and
+changed nothing, since the route has no overflow to resolve.
+
+.. list-table:: First pass and the split-gate trial, SS setup and FF hold
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - First pass (25e9fc0 to aaed49a)
+     - Split gates (trial)
+   * - Clock gates, leaf pads
+     - 86, 4,752
+     - 344, 871
+   * - After the tree's repair (placement estimates): setup, TNS, hold
+     - -124.9 ps, -7.5 ns, -30.5 ps
+     - -77.3 ps, -3.3 ns, -11.6 ps
+   * - Cells, area, SLVT share after the tree's repair
+     - 73,412, 12,103 um2, 11.1%
+     - 61,541, 10,675 um2, 3.6%
+   * - After the mend (its own global route): setup, TNS, hold
+     - -176.4 ps, -6.4 ns, -32.1 ps
+     - -75.0 ps, -1.9 ns, -20.9 ps
+   * - Cells after the mend, mend cells
+     - 76,598, 3,125
+     - 63,698, 2,073
+
+The worst setup paths after the trial's mend all start at ``rbd1_tready``,
+whose port lies on the south edge about 160 um from the merge logic that
+it feeds (a 124 ps wire stage alone on the mend's route), against 455 ps
+of the period outside; they end at the merge head gates (-75.0 ps), the
+merge arbiter's registers and ``drain_credit`` (-62 ps). The worst hold
+misses (-20.9 ps at FF) are the channel buffers' write selects, left for
+their setup slack. In the trial's own mend, 54 endpoints were left so.
+
+On the trial's mended database (c4501c6): an early sign-off run
+(``signoff run signoff/rre_top.toml --early``) passes ``sdc``,
+``constrained`` (19 items), ``exceptions`` and ``placement``'s taps (63,698
+of 63,698 cells on a row); ``make scan-shift`` on its netlist with the
+final lane passes 80 of 80 chains (498 to 668 flops, 732 cycles), and
+``make four-state`` passes (top outputs known from the fourth edge, lane
+outputs from the fifth, checked to edge 152). The split gates' test enable
+therefore reaches every copy, and the copies open in shift.
 
 Not done
 --------
 
-Detailed routing, fill, the GDS and the sign-off run of the top. The flat
-insertion (595 ps) and skew (100 ps) targets are missed: the lane's own
-register spread (163 to 277 ps after its clock pin) and the trunk's delay
-to the far lanes bound them. The remaining setup misses are the ports'
-budgets to the hub's clock gate enables and to registers clocked apart
-from the mean; the remaining hold misses are where the mend left a path
-for its setup slack. The next steps are the top's grid connection (rails to
-M5 and M6 as at the lane, M7 only where the lanes' M6 straps need it), the
-gates' enables (clock gates lower in their banks' trees, or their enables
-registered), and the lane's internal spread.
+Detailed routing to the end, fill, the GDS and the sign-off run of the
+top. The first pass's route reached 54 violations and was stopped; the
+split-gate flow has not been routed. The flat insertion (595 ps) and skew
+(100 ps) targets are missed: the lane's own register spread (163 to 277 ps
+after its clock pin) and the trunk's delay to the far lanes bound them.
+The next steps:
+
+- Route the split-gate flow from the floorplan, with the time the router
+  took here in mind (4.5 hours to 54 violations at 76,598 cells; the trial
+  has 63,698). Its wire sits on M2 to M4 (930 of 1,120 mm) with M6 and M7
+  nearly empty, so heavier global-route adjustments on M2 and M3 are the
+  first idea to judge at global route.
+- ``rbd1_tready``'s port lies about 160 um from the merge logic it feeds,
+  against 455 ps of the period outside: the merge logic's placement or the
+  port's place on its edge.
+- The last 54 violations on M3: read their shapes in the router's report.

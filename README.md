@@ -20,8 +20,10 @@ where every port is placed.
 The lane's figures come from its flow to GDS and a full `signoff run` on
 e280ca0 with the scripts committed next to this README (a clean checkout of
 722f750 rebuilt the same final lane netlist and the same final timing); the
-top's from its flow through global route on 25e9fc0 to 722f750
-(`runs/rre_top_backend.rst`); the bench, coverage and mutants from the
+top's from its flow through global route on 25e9fc0 to 722f750 and its
+detailed route on a321d47, and the split clock gates' figures from the
+tree, global route and mend stages of 3435721 and c4501c6 run from that
+flow's scan database (`runs/rre_top_backend.rst`); the bench, coverage and mutants from the
 sign-off run of the lane and CI on 876a568. Runs are recorded in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
@@ -36,10 +38,10 @@ sign-off run of the lane and CI on 876a568. Runs are recorded in
 | Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% | `signoff run` of the lane |
 | Lane DRC, LVS, routing, equivalence, gate-level bench | clean | pass | `signoff run` of the lane |
 | Lane outline and utilization | near square, 53% | 157.8 x 152.8 um die, 55.9% of the core (fill aside) | `lane-final` |
-| SLVT share | at most 25% | lane 1.9%, top 11.1% at global route | `lane-final`, `top-grt` |
+| SLVT share | at most 25% | lane 1.9%, top 11.1% at global route (3.8% with split clock gates) | `lane-final`, `top-grt` |
 | Lane clock insertion at SS | 230 ps in the six-lane split | 298.1 ps, skew 108.0 ps with the memory clock pins (open) | `lane-final` |
 | Flat insertion and skew at SS | at most 595 ps, 100 ps | 962.4 ps, 157.1 ps (open) | `make flat-clock` on the top's global-route database and the final lane, top wires estimated |
-| Top timing at global route | not negative | setup -176.4 ps at SS, hold -32.1 ps at FF (open) | `top-grt` with the hold mend |
+| Top timing at global route | not negative | setup -176.4 ps at SS, hold -32.1 ps at FF; with split clock gates -75.0 ps, -20.9 ps (open) | `top-grt` with the hold mend |
 | Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -361.8 ps, hold -132.8 ps (open) | `make flat-timing` on the top's global-route database and the final lane, top wires estimated |
 | Top outline | about 2.2:1 | 659.2 x 371.0 um, 1.78:1 (open) | `top-floorplan` |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
@@ -54,7 +56,9 @@ sign-off run of the lane and CI on 876a568. Runs are recorded in
 
 `LANES` is 6. The routed lane holds 28,592 cells and the top 76,598 at global
 route: 4,752 of them pad its clock tree's early leaves, 4,502 are hold
-buffers of the tree step and 3,125 delay cells of the hold mend.
+buffers of the tree step and 3,125 delay cells of the hold mend. With split
+clock gates the top holds 63,698 at global route, 871 of them leaf pads and
+2,073 mend cells.
 
 ## State
 
@@ -76,19 +80,28 @@ Open:
 - Lane: slew at eight pins of the memory read nets and clock slew at TT at
   seven pins (`signoff/pending`), and its clock insertion of 298.1 ps
   against the 230 ps of the six-lane split.
-- Top: not routed, so it has no GDS, final database or sign-off run. Its
-  scan ports are gated by `scan_en`, its register tree's leaves are
-  balanced (top registers 623 to 672 ps at SS on the tree's estimates), and
-  global routing has no overflow, but timing at global route misses (setup
-  -176.4 ps at SS on the ports' paths to the hub's clock gate enables and to
-  registers clocked apart from the mean, hold -32.1 ps at FF where the hold
-  mend left a path for its setup slack). Detailed routing was started with
-  these misses as a first pass, against the rule to route only with timing
-  nearly met, and was stopped: its first pass left 32,493 violations after
-  49 minutes. The top's grid joins its M2 rails to its M7 straps through
-  30,318 via stacks, which may be the cause; that is not yet checked against
-  the router's report. The outline is 1.78:1 against 2.2:1, since six lanes
-  fill three lane columns (`signoff/pending`).
+- Top: not routed, so it has no GDS, final database or sign-off run.
+  Global routing has no overflow, but timing there misses (setup -176.4 ps
+  at SS, hold -32.1 ps at FF). Detailed routing was started with these
+  misses, against the rule to route only with timing nearly met, so that
+  the top would reach a GDS: it ran 4.5 hours on 8 threads, reached 54
+  violations (all on M3) in its ninth iteration and was stopped, since the
+  rest of the route, the final stage and a sign-off run could not end in
+  the time left; it wrote no database. The 30,318 supply via stacks from
+  M2 to M7 are not shown to be the cause: the first iteration's violations
+  lie on M2 and M3 and follow wire length as at the lane.
+- Top clock gates: each of the 86 gates drove 130 to 144 registers through
+  a tree of its own and was clocked up to 250 ps before them. The flow now
+  splits them by location into gates of at most 36 registers that drive
+  their registers themselves, and the mend repairs setup on its own global
+  route. From the first pass's scan database to the mend this gives setup
+  -75.0 ps (TNS -1.9 ns, was -6.4 ns), hold -20.9 ps and 63,698 cells
+  (was 76,598); not yet routed. The worst paths start at `rbd1_tready`,
+  whose port lies about 160 um from the merge logic. On that database the
+  early sign-off run passes its constraint checks, `scan-shift` passes 80
+  of 80 chains and `four-state` passes.
+- The top outline is 1.78:1 against 2.2:1, since six lanes fill three lane
+  columns (`signoff/pending`).
 - An early sign-off run on the top's global-route database passes its
   constraint checks (`sdc`, `constrained`, `exceptions`) in both modes with
   the scan port gates (`runs/rre_top_backend.rst`).
