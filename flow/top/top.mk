@@ -152,9 +152,12 @@ export TOP_HOLD_MEND_SS_PS := 65
 # global route adjustments by layer, detailed route threads
 export TOP_ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.3 M7 0.3
 export TOP_ROUTE_THREADS := 8
-# The router's last iteration. Its first pass over the top took 49 minutes
-# at 8 threads; this bound keeps the whole route inside a working day's run.
-export TOP_ROUTE_END_ITER := 20
+# The router's last iteration. On the first pass's database at 8 threads
+# the iterations took 47, 77, 64 and 42 minutes, then 3 to 10 minutes each,
+# and the count stood at 54 from the seventh on (55, 54, 54); ten bounds the
+# route near four and a half hours and leaves the rest to the routed-database
+# repair and sign-off's drc.
+export TOP_ROUTE_END_ITER := 10
 
 # The lane's routed GDS is merged into the top's. Set TOP_LANE_GDS empty to
 # stream the top with the lane cells left empty, for trials before the lane
