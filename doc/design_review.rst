@@ -155,3 +155,32 @@ case, its severity, the fix, and the run that covers it.
      - high
      - ``req_ready`` is low for five cycles after every accepted request.
      - bench ``burst``
+
+Changes after the freeze
+------------------------
+
+Each row is an RTL change made after the freeze, with the report that
+called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The top's mend report on the split-gate flow (1518443) ends its worst
+       setup paths at the merge buffers' head gates: ``rbd1_tready`` reached
+       the gate's enable at -75.0 ps at SS, since the gate's clock pin is
+       clocked about 150 ps before the registers that the port's budget
+       counts from.
+     - medium
+     - The head's gate opens whenever the head may load, without the pop;
+       the pop selects between the new beat and the held one at the head
+       registers' inputs.
+     - bench (all ten runs), coverage and mutants at the top; the top's
+       mend and sign-off figures in the README
+

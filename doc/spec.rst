@@ -361,7 +361,8 @@ race protocol is model-checked (section Race protocol model), and the
 reference model checks its own identities and writes the vectors in
 ``tests/cases``.
 
-The RTL of both levels is frozen at commit 03ef84c, the last to change
-``rtl/``. From the freeze on, continuous integration also measures line and
+The RTL of both levels is frozen at commit 03ef84c. Each later change to
+``rtl/`` stands, with the report that called for it, in the Design review,
+section Changes after the freeze. From the freeze on, continuous integration also measures line and
 branch coverage at both levels, and a change to the RTL needs the same design
 review as a change to the architecture.

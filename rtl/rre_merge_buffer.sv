@@ -71,15 +71,25 @@ module rre_merge_buffer #(
   // that goes to the head, so that a late pop reaches only the head's gate.
   // That entry is free whenever a beat arrives, because the sender holds a
   // credit for it.
+  // The head's gate opens on every cycle in which the head may load, without
+  // the late pop, and the pop picks between the new beat and the held one at
+  // the head's inputs. A gate's clock pin sits ahead of its registers in the
+  // tree, so a pop at the gate's enable met its setup one gate delay and a
+  // tree branch earlier than at the registers.
+  logic head_may_load;
+  assign head_may_load = push || (head_valid && head_from_queue);
+
   rre_clock_gate head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_may_load),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head <= head_from_queue ? queue_data : push_data;
+    if (head_load) begin
+      head <= head_from_queue ? queue_data : push_data;
+    end
   end
 
   for (genvar i = 0; i < QUEUE; i++) begin : entry

@@ -102,3 +102,4 @@ e9fc11f-dirty,rre_top,cts,pass,-116.6,-7761.2,-67.5,,,12125.0,0.6563,73680,728
 aaed49a-dirty,rre_top,mend,pass,-176.4,-6400.2,-32.1,0,,12345.7,0.6572,76598,373
 aaed49a-dirty,rre_top,route,fail,,,,,,,,,1
 1518443,rre_top,mend,pass,-75.0,-1877.3,-20.9,0,,10845.2,0.6509,63698,1160
+82cd945,rre_top,route,fail,,,,,,,,,3600

@@ -62,7 +62,8 @@ clock gates the top holds 63,698 at global route, 871 of them leaf pads and
 
 ## State
 
-The RTL of both levels is frozen at 03ef84c, and continuous integration
+The RTL of both levels is frozen at 03ef84c (one later change, F1 in the
+design review's changes after the freeze), and continuous integration
 measures line and branch coverage at both levels from then on. The design
 is not signed off.
 
