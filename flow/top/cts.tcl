@@ -314,7 +314,11 @@ proc free_buffers {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend found $inst {*}[free_buffers [[$inst findITerm Y] getNet]]
+      # the tree builder's dummy loads have no output net and drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found $inst {*}[free_buffers $output]
+      }
     }
   }
   return $found
