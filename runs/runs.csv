@@ -103,3 +103,8 @@ aaed49a-dirty,rre_top,mend,pass,-176.4,-6400.2,-32.1,0,,12345.7,0.6572,76598,373
 aaed49a-dirty,rre_top,route,fail,,,,,,,,,1
 1518443,rre_top,mend,pass,-75.0,-1877.3,-20.9,0,,10845.2,0.6509,63698,1160
 82cd945,rre_top,route,fail,,,,,,,,,3600
+f1abb02,rre_top,tree,pass,,,,,,,,,307
+f1abb02-dirty,rre_top,cts,pass,-47.8,-4838.6,-41.1,,,10676.4,0.6502,61384,443
+f1abb02-dirty,rre_top,grt,pass,-89.4,-10413.5,-73.2,0,,10698.8,0.6503,61505,532
+f1abb02-dirty,rre_top,mend,pass,-65.7,-7825.1,-20.5,0,,10867.1,0.651,63796,701
+f1abb02-dirty,rre_top,route,fail,,,,,,,,,3810

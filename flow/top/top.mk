@@ -152,12 +152,14 @@ export TOP_HOLD_MEND_SS_PS := 65
 # global route adjustments by layer, detailed route threads
 export TOP_ROUTING_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.3 M7 0.3
 export TOP_ROUTE_THREADS := 8
-# The router's last iteration. On the first pass's database at 8 threads
-# the iterations took 47, 77, 64 and 42 minutes, then 3 to 10 minutes each,
-# and the count stood at 54 from the seventh on (55, 54, 54); ten bounds the
-# route near four and a half hours and leaves the rest to the routed-database
-# repair and sign-off's drc.
-export TOP_ROUTE_END_ITER := 10
+# The router's last iteration. On the split-gate database at 8 threads the
+# count fell to 44 by the sixth iteration (0 to 6: 17, 18, 10, 6, 2 minutes,
+# then seconds) and stood there; the router then turned to its stubborn-tiles
+# iterations, and the first of them grew from 28 GB to 46 GB in five minutes
+# and was killed by the kernel (the first pass's stubborn-tiles iteration was
+# the slowest of its tail too). Seven stops the route before them and leaves
+# the last violations to sign-off's drc and the pending list.
+export TOP_ROUTE_END_ITER := 7
 
 # The lane's routed GDS is merged into the top's. Set TOP_LANE_GDS empty to
 # stream the top with the lane cells left empty, for trials before the lane
