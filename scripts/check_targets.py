@@ -255,10 +255,14 @@ def links_from(net):
                 links.append(("block", iterm))
             elif re.match(r"(BUF|INV|HB|DLL|DHL)", master) and pin in ("A", "D"):
                 pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+            elif re.fullmatch(r"scan_(in|out)_gate_\d+", inst.getName()) and pin == "A":
+                # the top's scan port gates: data on A, the scan enable on B
+                pending += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
     return links
 
 
-# a chain is followed through buffers, inverters, lockup latches and the lanes' own chains
+# a chain is followed through buffers, inverters, lockup latches, the top's scan port gates
+# and the lanes' own chains
 def follow(scan_input):
     net = block.findBTerm(scan_input).getNet()
     members = []
