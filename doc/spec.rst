@@ -245,7 +245,7 @@ predictor, dispatcher, race table and registers beside the west ports, lane
 columns 0 and 1, the hub of 109.6 um with the crossbar and output merge, and
 lane column 2. Three lanes stand above a horizontal spine of 59.9 um and
 three below it, mirrored, so that every lane's port edge faces the spine.
-Lane columns are 12 um apart. The die is 659.2 by 371.0 um, 1.78:1. The
+Lane columns are 12 um apart. The die is 659.2 by 369.9 um, 1.78:1 (the final top). The
 2.2:1 outline of the plan assumes four lane columns (the same floorplan with
 eight lanes is 829.0 by 369.9 um, 2.24:1), so with six lanes the outline
 misses it, and is not padded to reach it. Channel ports enter on the north

@@ -308,70 +308,6 @@ flat-clock`` reads 962.4 ps of insertion and 157.1 ps of skew, and ``make
 flat-timing`` setup -361.8 ps at SS and hold -132.8 ps at FF, both worst
 across the lane boundary.
 
-Split clock gates and a second setup repair (to the mend)
----------------------------------------------------------
-
-Run from the first pass's scan database (``3_scan.odb``, same lane views)
-through ``top-tree``, ``top-cts``, ``top-grt`` and the mend, in a build of
-its own, with the scripts of 3435721 (the split gates and the mend's setup
-test, mend at -91.5 ps) and c4501c6 (the mend's second setup repair). Not
-routed: the first pass's detailed route held the memory.
-
-Cause. Each of the 86 clock gates (hub channel entries, hub lane gates,
-merge buffer entries and heads) drove 130 to 144 registers over 15 to
-140 um through two or three levels of tree of its own, so its clock pin was
-clocked 130 to 250 ps before its registers and its enable, mostly from the
-channel ``valid`` inputs and ``rbd1_tready``, lost that much of the period.
-
-Fix. Each gate with more than 36 registers is split by location into copies
-(258 new), halving the longer side of each group's box, every copy on the
-gate's clock, enable and test enable nets and placed at the middle of its
-registers. The copies are ICGx5 and drive their registers themselves: the
-tree builder is given only the port's net (``-clk_nets``), since with every
-net built each copy still got two levels of BUFx16f below it and stayed
-120 ps ahead of the mean. Early leaves below a gate are padded ahead of the
-gate's clock pin rather than at each leaf. The hold mend read each
-endpoint's setup slack on placement estimates against the delay cell's FF
-delay (20 ps), about a third of its SS cost, so three cells once put a
-register 111 ps past setup; it now reads the routed estimates and counts
-65 ps a cell at SS. A fresh global route in the mend's session read
--91.5 ps where the previous stage's incremental routes read -37.6 ps on the
-same cells (a probe rerouted ``5_0_grt.odb`` alone and read the same
--91.5 ps), so the mend repairs setup on its own route before the hold
-rounds. ``global_route -critical_nets_percentage 10`` was tried there and
-changed nothing, since the route has no overflow to resolve.
-
-.. list-table:: First pass and the split-gate trial, SS setup and FF hold
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Item
-     - First pass (25e9fc0 to aaed49a)
-     - Split gates (trial)
-   * - Clock gates, leaf pads
-     - 86, 4,752
-     - 344, 871
-   * - After the tree's repair (placement estimates): setup, TNS, hold
-     - -124.9 ps, -7.5 ns, -30.5 ps
-     - -77.3 ps, -3.3 ns, -11.6 ps
-   * - Cells, area, SLVT share after the tree's repair
-     - 73,412, 12,103 um2, 11.1%
-     - 61,541, 10,675 um2, 3.6%
-   * - After the mend (its own global route): setup, TNS, hold
-     - -176.4 ps, -6.4 ns, -32.1 ps
-     - -75.0 ps, -1.9 ns, -20.9 ps
-   * - Cells after the mend, mend cells
-     - 76,598, 3,125
-     - 63,698, 2,073
-
-The worst setup paths after the trial's mend all start at ``rbd1_tready``,
-whose port lies on the south edge about 160 um from the merge logic that
-it feeds (a 124 ps wire stage alone on the mend's route), against 455 ps
-of the period outside; they end at the merge head gates (-75.0 ps), the
-merge arbiter's registers and ``drain_credit`` (-62 ps). The worst hold
-misses (-20.9 ps at FF) are the channel buffers' write selects, left for
-their setup slack. In the trial's own mend, 54 endpoints were left so.
-
 Detailed route, stopped twice
 -----------------------------
 
@@ -513,6 +449,105 @@ final lane passes 80 of 80 chains (498 to 668 flops, 732 cycles), and
 ``make four-state`` passes (top outputs known from the fourth edge, lane
 outputs from the fifth, checked to edge 152). The split gates' test enable
 therefore reaches every copy, and the copies open in shift.
+
+Split-gate flow from synthesis, with the merge head gate change
+---------------------------------------------------------------
+
+The split-gate trial's mend database (1518443) was routed first with
+``top-route`` at 8 threads and a bound of 10 iterations (82cd945). It routed
+far faster than the first pass: 26,173, 4,968, 4,255 and 296 violations
+after iterations 0 to 3, in 18, 18, 9 and 6 minutes, at a peak of 33 GB.
+In its fourth iteration a second flow (the top's synthesis, floorplan and
+placement with the change below) was started beside it, and the kernel
+killed the router at 41 GB. It wrote nothing; ``runs.csv`` records it as a
+failed route of 3,600 s.
+
+Design review row F1 (041d59c) takes the late ``tready`` off the merge
+buffers' head gates, where the trial's mend ended its worst paths (-75.0 ps
+at the gate's enable, the gate clocked about 150 ps before the registers
+that the port's budget counts from). The tree step then stopped on the tree
+builder's dummy loads, which have no output net (f1abb02). The top was
+rebuilt from synthesis on f1abb02 (synthesis, floorplan and placement ran
+on 041d59c with the same scripts; their rows in ``runs.csv`` were lost from
+the working table and are not recorded).
+
+.. list-table:: Split-gate trial (1518443) and the rebuild (f1abb02), SS setup and FF hold
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Trial
+     - Rebuild
+   * - Leaf pads
+     - 871
+     - 704
+   * - After the tree's repair (placement estimates): setup, TNS, hold
+     - -77.3 ps, -3.3 ns, -11.6 ps
+     - -47.8 ps, -4.8 ns, -41.1 ps
+   * - Global-route stage (incremental routes): setup, TNS, hold
+     - -37.6 ps, -, -
+     - -89.4 ps, -10.4 ns, -73.2 ps
+   * - After the mend (its own global route): setup, TNS, hold
+     - -75.0 ps, -1.9 ns, -20.9 ps
+     - -65.7 ps, -7.8 ns, -20.5 ps
+   * - Cells after the mend, mend cells, SLVT share
+     - 63,698, 2,073, 3.8%
+     - 63,796, 2,284, 4.3%
+
+The worst setup paths still start at ``rbd1_tready``, now ending at
+``drain_credit[0]_reg`` and the merge arbiter, whose clock pins are clocked
+about 120 ps before the register mean that the port's budget counts from
+(577.6 ps against 698.2 ps on the global-route stage's report): the skew of
+the register tree, not the head gates, now sets them. The worse total
+(-7.8 ns against -1.9 ns) was not broken down by endpoint before routing.
+
+Detailed route of the rebuild (``top-route``, 8 threads, bound 10): 26,173,
+4,968, 4,394, 311, 71, 52, 44 and 44 violations after iterations 0 to 7
+(17, 18, 10, 6 and 2 minutes, then seconds each), at a peak of 32.7 GB.
+The router then began its first stubborn-tiles iteration, which grew from
+28 GB to 46 GB within five minutes, and the kernel killed it with nothing
+else running. The bound is now seven iterations (c4f734d),
+which ends the route before the stubborn-tiles iterations.
+
+The route with the bound of seven (``top-route`` on c4f734d, 8 threads)
+ran 54.8 minutes at a peak of 32.5 GB: 26,173, 5,251, 4,394, 311, 71, 52,
+44 and 44 violations after iterations 0 to 7 (17.4, 19.0, 9.7, 6.3 and 1.7
+minutes, then seconds). The same database and thread count gave 4,968
+after iteration 1 in the killed run, so the router does not repeat exactly
+here. Wire: 1,090 mm, of which M2 to M4 carry 916 mm, M5 109, M6 63 and M7
+1.5. The 44 violations left all lie on M3 (34 metal spacing, 10 shorts),
+each between a signal net and a supply net (41 VSS, 3 VDD). The top's grid
+(``flow/top/power_grid.tcl``) draws no M3 stripe, so its only M3 supply
+shapes are those of the via stacks from the M2 rails to the M7 straps; the
+violations' shapes themselves were not looked at in the layout. The router's report is ``5_route_drc.rpt`` in the build.
+
+``top-final`` (fill, extraction, both corners, 430 s) and ``top-gds``
+(33 s) followed on the same commit.
+
+.. list-table:: Final top (c4f734d), extracted, one corner loaded at a time
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Setup at SS: worst, total
+     - -11.7 ps, -121.4 ps
+   * - Hold at FF
+     - -19.4 ps (SS +6.9 ps)
+   * - Cells, area, SLVT share, utilization
+     - 63,796, 10,867 um2, 4.3%, 65.1%
+   * - Clock at SS: lane pins at most, top registers mean, at most, spread
+     - 391.0 ps, 598.6 ps, 669.1 ps, 93.1 ps
+   * - Clock at FF: lane pins at most, top registers mean, at most, spread
+     - 304.2 ps, 435.9 ps, 503.6 ps, 85.8 ps
+
+The setup miss at the mend (-65.7 ps on its global route) reads -11.7 ps
+on the extracted wires, so the mend's route estimate reads pessimistic by
+about 50 ps on these paths, where the grt stage's incremental estimate
+read optimistic on the trial.
+
+The picture is ``runs/rre_top_route.png`` (``make runs/rre_top_route.png``
+on c4f734d).
 
 Not done
 --------

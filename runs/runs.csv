@@ -108,3 +108,6 @@ f1abb02-dirty,rre_top,cts,pass,-47.8,-4838.6,-41.1,,,10676.4,0.6502,61384,443
 f1abb02-dirty,rre_top,grt,pass,-89.4,-10413.5,-73.2,0,,10698.8,0.6503,61505,532
 f1abb02-dirty,rre_top,mend,pass,-65.7,-7825.1,-20.5,0,,10867.1,0.651,63796,701
 f1abb02-dirty,rre_top,route,fail,,,,,,,,,3810
+c4f734d-dirty,rre_top,route,pass,,,,,44,,,,3482
+c4f734d-dirty,rre_top,final,pass,-11.7,-121.4,-19.4,,,10867.1,0.651,63796,430
+c4f734d-dirty,rre_top,gds,pass,,,,,,,,,33

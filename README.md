@@ -20,11 +20,11 @@ where every port is placed.
 The lane's figures come from its flow to GDS and a full `signoff run` on
 e280ca0 with the scripts committed next to this README (a clean checkout of
 722f750 rebuilt the same final lane netlist and the same final timing); the
-top's from its flow through global route on 25e9fc0 to 722f750 and its
-detailed route on a321d47, and the split clock gates' figures from the
-tree, global route and mend stages of 3435721 and c4501c6 run from that
-flow's scan database (`runs/rre_top_backend.rst`); the bench, coverage and mutants from the
-sign-off run of the lane and CI on 876a568. Runs are recorded in
+top's from its flow from synthesis on 041d59c and f1abb02 (the tree to the
+mend), its detailed route, final stage and GDS on c4f734d, the project's
+own checks on those final databases, and its `signoff run` on the same
+databases (`runs/rre_top_backend.rst`); the bench, coverage and mutants from
+the sign-off runs of the lane and the top and CI on 876a568. Runs are recorded in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
@@ -38,27 +38,34 @@ sign-off run of the lane and CI on 876a568. Runs are recorded in
 | Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% | `signoff run` of the lane |
 | Lane DRC, LVS, routing, equivalence, gate-level bench | clean | pass | `signoff run` of the lane |
 | Lane outline and utilization | near square, 53% | 157.8 x 152.8 um die, 55.9% of the core (fill aside) | `lane-final` |
-| SLVT share | at most 25% | lane 1.9%, top 11.1% at global route (3.8% with split clock gates) | `lane-final`, `top-grt` |
+| SLVT share | at most 25% | lane 1.9%, top 4.3% | `make targets` on both final databases |
 | Lane clock insertion at SS | 230 ps in the six-lane split | 298.1 ps, skew 108.0 ps with the memory clock pins (open) | `lane-final` |
-| Flat insertion and skew at SS | at most 595 ps, 100 ps | 962.4 ps, 157.1 ps (open) | `make flat-clock` on the top's global-route database and the final lane, top wires estimated |
-| Top timing at global route | not negative | setup -176.4 ps at SS, hold -32.1 ps at FF; with split clock gates -75.0 ps, -20.9 ps (open) | `top-grt` with the hold mend |
-| Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -361.8 ps, hold -132.8 ps (open) | `make flat-timing` on the top's global-route database and the final lane, top wires estimated |
-| Top outline | about 2.2:1 | 659.2 x 371.0 um, 1.78:1 (open) | `top-floorplan` |
+| Flat insertion and skew at SS | at most 595 ps, 100 ps | 697.5 ps, 130.2 ps (open) | `make flat-clock` on both final databases |
+| Top setup at SS and hold at FF, extracted | not negative | setup -11.9 ps at 23 endpoints, hold -19.4 ps at 267 (open) | `signoff run` of the top |
+| Top slew at SS | at most 320 ps | 459.9 ps at 46 pins (open) | `signoff run` of the top |
+| Top detailed route | clean | 44 violations on M3, signal to supply (open) | `top-route` |
+| Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -66.2 ps, hold -9.6 ps (open) | `make flat-timing` on both final databases |
+| Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the final top |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
-| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 2.32% VDD, 2.29% VSS | `make ir-maps` on the placed top and the routed lane |
+| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 2.33% VDD, 2.30% VSS | `make ir-maps` on both final databases |
 | Scan chains | at most 1,000 flops | lane 8 of 668, top 32 of 498 or 499 | `lane-scan`, `top-scan` |
-| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the top's clock-tree netlist (scan port gates passed in shift) with the final lane | `make scan-shift` |
-| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the top's clock-tree netlist (25e9fc0) |
+| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the final top netlist with the final lane | `make scan-shift` |
+| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the final top netlist |
 | Memory BIST of every stripe buffer | passes in simulation | every lane passes, on the RTL and the final lane netlist | bench `config`, sign-off `gatesim` |
 | Line and branch coverage | 90% each | lane 99.6%, 98.4%; top 99.8%, 99.1% | `signoff --only coverage` |
 | Lane cells after synthesis | about 22,000 | 22,840 | `lane-synth` |
 | Top cells after synthesis (buffers, ties, lanes aside) | 51,000 (1.5 x 34,000) | 45,263 | `top-synth` |
 
-`LANES` is 6. The routed lane holds 28,592 cells and the top 76,598 at global
-route: 4,752 of them pad its clock tree's early leaves, 4,502 are hold
-buffers of the tree step and 3,125 delay cells of the hold mend. With split
-clock gates the top holds 63,698 at global route, 871 of them leaf pads and
-2,073 mend cells.
+`LANES` is 6. The routed lane holds 28,592 cells and the routed top 63,796
+(fill aside): 704 of them pad its register tree's early leaves and 2,284
+are delay cells of the hold mend.
+
+![Routed top](runs/rre_top_route.png)
+
+The picture is the routed top (`make runs/rre_top_route.png` on c4f734d):
+six lane partitions in three columns of two, the hub's logic in the
+channel between the middle and east columns, the spine along the middle
+row, and the ports on the west edge and at the ends of the hub's channel.
 
 ## State
 
@@ -81,50 +88,43 @@ Open:
 - Lane: slew at eight pins of the memory read nets and clock slew at TT at
   seven pins (`signoff/pending`), and its clock insertion of 298.1 ps
   against the 230 ps of the six-lane split.
-- Top: not routed, so it has no GDS, final database or sign-off run.
-  Global routing has no overflow, but timing there misses (setup -176.4 ps
-  at SS, hold -32.1 ps at FF). Detailed routing was started with these
-  misses, against the rule to route only with timing nearly met, so that
-  the top would reach a GDS: it ran 4.5 hours on 8 threads, reached 54
-  violations (all on M3) in its ninth iteration and was stopped, since the
-  rest of the route, the final stage and a sign-off run could not end in
-  the time left; it wrote no database. The 30,318 supply via stacks from
-  M2 to M7 are not shown to be the cause: the first iteration's violations
-  lie on M2 and M3 and follow wire length as at the lane.
-- Top clock gates: each of the 86 gates drove 130 to 144 registers through
-  a tree of its own and was clocked up to 250 ps before them. The flow now
-  splits them by location into gates of at most 36 registers that drive
-  their registers themselves, and the mend repairs setup on its own global
-  route. From the first pass's scan database to the mend this gives setup
-  -75.0 ps (TNS -1.9 ns, was -6.4 ns), hold -20.9 ps and 63,698 cells
-  (was 76,598); not yet routed. The worst paths start at `rbd1_tready`,
-  whose port lies about 160 um from the merge logic. On that database the
-  early sign-off run passes its constraint checks, `scan-shift` passes 80
-  of 80 chains and `four-state` passes.
+- Top: routed, filled and streamed to GDS (c4f734d), with 44 router
+  violations left on M3, each between a signal and a supply net; the top's
+  grid has no M3 stripe, so the supply shapes are those of its via stacks
+  from M2 to M7. The router was bounded at seven iterations, since its
+  first stubborn-tiles iteration grew to 46 GB and was killed.
+- Top sign-off run (`runs/rre_top_backend.rst`, `signoff/pending`):
+  SIGNOFF_SUMMARY
+- Top timing, extracted: setup -11.9 ps at SS (23 endpoints, all from
+  `rbd1_tready`), hold -19.4 ps at FF (267 endpoints, channel inputs to the
+  hub's channel buffers) and -1.1 ps at TT (3); slew 459.9 ps at 46 pins at
+  SS. The top has no routed-database repair stage yet.
 - The top outline is 1.78:1 against 2.2:1, since six lanes fill three lane
   columns (`signoff/pending`).
-- An early sign-off run on the top's global-route database passes its
-  constraint checks (`sdc`, `constrained`, `exceptions`) in both modes with
-  the scan port gates (`runs/rre_top_backend.rst`).
-- Flat targets: insertion 962.4 ps and skew 157.1 ps against 595 ps and
-  100 ps (`make flat-clock` on the top's global-route database, wires
-  estimated). The lane's own register spread (163 to 277 ps after its clock
-  pin) and the trunk to the far lanes (434 ps) bound them.
-- Own checks: `flat-clock` and `flat-timing` have run only on estimated top
-  wires. `flat-clock-fault` was seen to fail on its bad input;
-  `flat-timing-fault` could not be shown, because the good inputs already
-  miss. `targets` fails while the top has no final database. `four-state`
-  and `scan-shift` have run on the top's clock-tree netlist, not a final one.
-- `make signoff` was started from a clean checkout: it rebuilt the lane to
-  GDS and its views (the same final netlist as the working build) and was
-  stopped in the top's stages, since two detailed routes at once would not
-  fit in memory. `make handoff` has not been run.
+- Flat targets on both final databases: insertion 697.5 ps and skew
+  130.2 ps against 595 ps and 100 ps (`make flat-clock`); flat setup
+  -66.2 ps at SS and hold -9.6 ps at FF (`make flat-timing`). The lane's
+  own register spread (163 to 277 ps after its clock pin) and the top's
+  tree to the lane pins (391.0 ps at most) bound the clock figures.
+- Own checks: `flat-clock-fault` fails on its bad input as it should.
+  `flat-timing-fault` does not show its fault apart from the good inputs,
+  since the good inputs already miss setup at `lanes[0]` (-66.2 ps), the
+  lane that the fault derates (the fault reads -2,462.6 ps there); the
+  check's text match cannot tell them apart. `targets` misses only the top
+  outline; it read 0 of the top's 80 chains as stitched until it learnt
+  to follow the top's scan port gates, and it still does not fail when a
+  stitched database shows no chain at all.
+- `make signoff` from a clean checkout has not run to its end. `make
+  handoff` ran on the final databases of both levels.
 - Mutant survivors at the lane (BIST element check, bank conflict, drain
   reset and the product gate's enable) pass the bars and have no better
   test yet. The rebuilt-data ports' `tlast` and `tuser` come from an
   unreset buffer and are left out of the four-state check. `test_mode` is
-  an unread input of the lane.
-- The top's register tree holds 4,752 pad buffers for its balance, a clock
+  an unread input of the lane. At the top, two survivors pass the bars
+  without a better test: bit 6 of the hub arbiter's `last - 1` stuck at 0
+  (`rre_hub_arbiter.sv` line 13; why no test sees it was not analysed) and `!peer_failed_taken` stuck at 0 in the race
+  table's `rdc_ready`.
+- The top's register tree holds 704 pad buffers for its balance, a clock
   power cost that has not been measured.
 
 ## Building
