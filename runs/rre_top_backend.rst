@@ -549,22 +549,40 @@ read optimistic on the trial.
 The picture is ``runs/rre_top_route.png`` (``make runs/rre_top_route.png``
 on c4f734d).
 
+Own checks and sign-off on the final databases
+----------------------------------------------
+
+On c4f734d's final databases of both levels: ``make scan-shift`` passes 8
+of 8 lane chains and 80 of 80 top chains (498 to 668 flops, 732 cycles);
+``make four-state`` passes on the final top netlist, and
+``four-state-scan-fault`` fails on its broken gate as it should; ``make
+ir-maps`` passes (worst flat 2.33% VDD, 2.30% VSS at 1.25 times peak);
+``make flat-clock`` reads 697.5 ps and 130.2 ps and ``make flat-timing``
+setup -66.2 ps (SS, func) and hold -9.6 ps (FF, func), both missing;
+``make targets`` misses only the outline. ``make handoff`` ran.
+
+``signoff run signoff/rre_top.toml --record -j 6`` started on the same
+databases at 14:45 and had not ended when these records were written: its
+``drc`` check had 489 windows to run. The checks that had reported are in
+``rre_top_signoff_c4f734d.txt``: 13 passes, and misses in ``slack``,
+``electrical``, ``ir``, ``equiv``, ``rtl``, ``structure`` and
+``crossings``. The last two were configuration faults (constant outputs and
+unread inputs that the Interface document defines, and a shift-mode
+crossing entry in a mode that is not searched); with 157b405 an ``--only
+structure,crossings`` run on the same databases passes both. The others
+stand in ``signoff/pending``.
+
 Not done
 --------
 
-Detailed routing to the end, fill, the GDS and the sign-off run of the
-top. The first pass's route reached 54 violations and was stopped; the
-split-gate flow has not been routed. The flat insertion (595 ps) and skew
-(100 ps) targets are missed: the lane's own register spread (163 to 277 ps
-after its clock pin) and the trunk's delay to the far lanes bound them.
-The next steps:
+The sign-off run's ``drc``, ``lvs``, ``routing``, ``clocks`` and constraint
+checks, and its record. The top has no routed-database repair stage for
+its setup, hold and slew misses. The next steps:
 
-- Route the split-gate flow from the floorplan, with the time the router
-  took here in mind (4.5 hours to 54 violations at 76,598 cells; the trial
-  has 63,698). Its wire sits on M2 to M4 (930 of 1,120 mm) with M6 and M7
-  nearly empty, so heavier global-route adjustments on M2 and M3 are the
-  first idea to judge at global route.
-- ``rbd1_tready``'s port lies about 160 um from the merge logic it feeds,
-  against 455 ps of the period outside: the merge logic's placement or the
-  port's place on its edge.
-- The last 54 violations on M3: read their shapes in the router's report.
+- A scripted repair of the routed top (hold delay cells and slew buffers,
+  placed and routed incrementally), since a full reroute takes about an
+  hour.
+- The register tree's early leaves (``drain_credit[0]_reg`` clocked about
+  120 ps before the mean at the mend) under the ``rbd1_tready`` paths.
+- The 44 signal-to-supply violations on M3 at the via stacks' landing
+  shapes.

@@ -94,7 +94,21 @@ Open:
   from M2 to M7. The router was bounded at seven iterations, since its
   first stubborn-tiles iteration grew to 46 GB and was killed.
 - Top sign-off run (`runs/rre_top_backend.rst`, `signoff/pending`):
-  SIGNOFF_SUMMARY
+  `signoff run signoff/rre_top.toml --record -j 6` on the final databases
+  of c4f734d had not ended when these records were written: `drc` was in
+  its windows, and `lvs`, `routing`, `clocks`, `sdc`, `constrained`,
+  `exceptions`, `levels`, `goals`, `faults` and `record` had not reported.
+  Of the checks that had (`runs/rre_top_signoff_c4f734d.txt`), lock, size,
+  design, bench (13 of 13), coverage, gatesim (20 of 20), placement,
+  mutants, grid, power, parasitics, corners and macros pass. `slack`,
+  `electrical` and `ir` (2.51% VDD and VSS against the top's 2.0% share)
+  fail. `equiv` and `rtl` fail on the lanes' 48 scan inputs, which the scan
+  port gates hold at 0 in mission mode where the synthesised netlist ties
+  them to the ports (a `tool:` row, since `[[inserted]]` refuses macro
+  pins); `rtl` also finds 11 registers of `control.dispatch.lane_ctl_data`
+  whose next state differs from the RTL, with 6 RTL registers unpaired,
+  not yet analysed. `structure` and `crossings` failed on the
+  configuration and pass with its correction (157b405, `--only` run).
 - Top timing, extracted: setup -11.9 ps at SS (23 endpoints, all from
   `rbd1_tready`), hold -19.4 ps at FF (267 endpoints, channel inputs to the
   hub's channel buffers) and -1.1 ps at TT (3); slew 459.9 ps at 46 pins at
