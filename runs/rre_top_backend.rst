@@ -564,9 +564,12 @@ setup -66.2 ps (SS, func) and hold -9.6 ps (FF, func), both missing;
 ``signoff run signoff/rre_top.toml --record -j 6`` started on the same
 databases at 14:45 and had not ended when these records were written: its
 ``drc`` check had 489 windows to run. The checks that had reported are in
-``rre_top_signoff_c4f734d.txt``: 13 passes, and misses in ``slack``,
-``electrical``, ``ir``, ``equiv``, ``rtl``, ``structure`` and
-``crossings``. The last two were configuration faults (constant outputs and
+``rre_top_signoff_c4f734d.txt``: 16 passes, and misses in ``slack``,
+``electrical``, ``ir``, ``clocks``, ``lvs``, ``equiv``, ``rtl``,
+``structure`` and ``crossings``. The clock slew at TT (223.2 ps at 2,277
+pins) lies below the split clock gates, which drive up to 36 registers
+with no buffer, and the two LVS shorts are at the router's signal-to-supply
+violations. The last two were configuration faults (constant outputs and
 unread inputs that the Interface document defines, and a shift-mode
 crossing entry in a mode that is not searched); with 157b405 an ``--only
 structure,crossings`` run on the same databases passes both. The others
@@ -575,8 +578,7 @@ stand in ``signoff/pending``.
 Not done
 --------
 
-The sign-off run's ``drc``, ``lvs``, ``routing``, ``clocks`` and constraint
-checks, and its record. The top has no routed-database repair stage for
+The sign-off run's ``drc``, ``routing`` and closing checks, and its record. The top has no routed-database repair stage for
 its setup, hold and slew misses. The next steps:
 
 - A scripted repair of the routed top (hold delay cells and slew buffers,

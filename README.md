@@ -96,13 +96,15 @@ Open:
 - Top sign-off run (`runs/rre_top_backend.rst`, `signoff/pending`):
   `signoff run signoff/rre_top.toml --record -j 6` on the final databases
   of c4f734d had not ended when these records were written: `drc` was in
-  its windows, and `lvs`, `routing`, `clocks`, `sdc`, `constrained`,
-  `exceptions`, `levels`, `goals`, `faults` and `record` had not reported.
-  Of the checks that had (`runs/rre_top_signoff_c4f734d.txt`), lock, size,
-  design, bench (13 of 13), coverage, gatesim (20 of 20), placement,
-  mutants, grid, power, parasitics, corners and macros pass. `slack`,
-  `electrical` and `ir` (2.51% VDD and VSS against the top's 2.0% share)
-  fail. `equiv` and `rtl` fail on the lanes' 48 scan inputs, which the scan
+  its windows, and `routing`, `levels`, `goals`, `faults` and `record` had
+  not reported. Of the checks that had (`runs/rre_top_signoff_c4f734d.txt`),
+  lock, size, design, bench (13 of 13), coverage, gatesim (20 of 20),
+  placement, mutants, grid, power, parasitics, corners, macros, sdc,
+  constrained and exceptions pass. `slack`, `electrical`, `ir` (2.51% VDD
+  and VSS against the top's 2.0% share), `clocks` (slew 223.2 ps at TT at
+  2,277 register clock pins, below the split gates, which drive their
+  registers unbuffered) and `lvs` (2 shorts, at the router's M3
+  violations) fail. `equiv` and `rtl` fail on the lanes' 48 scan inputs, which the scan
   port gates hold at 0 in mission mode where the synthesised netlist ties
   them to the ports (a `tool:` row, since `[[inserted]]` refuses macro
   pins); `rtl` also finds 11 registers of `control.dispatch.lane_ctl_data`
