@@ -153,6 +153,12 @@ Their figures are for developing the checks only.
 Each check is shown to fail on a bad input by a target that passes only when
 the check fails, names the fault, and did not show the same miss on the
 good inputs. ``make -k checks-faults`` runs them after ``make -k checks``.
+Where the good inputs already miss at the faulty lane, as flat timing does
+at ``lanes[0]``, a name alone cannot show the fault, so ``flat-timing-fault``
+instead compares the faulty lane's setup figure with the good run's
+(``scripts/checks/fault_shift.py``) and passes only when the fault costs at
+least 500 ps there. The comparison is seen to fail on the good run against
+itself, in the same target.
 
 .. list-table::
    :header-rows: 1

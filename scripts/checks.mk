@@ -109,11 +109,23 @@ $(CHECK_FAULT_DIR)/%/SS_func.json: FORCE $(CHECK_FLAT_INPUTS)
 	  timeout 3600 sta -no_init -no_splash -exit scripts/checks/flat_timing.tcl > $(@D)/SS_func.log 2>&1 \
 	  || { tail -5 $(@D)/SS_func.log; echo "fault $*: FAIL the faulty session stopped"; exit 1; }
 
+# The good inputs may already miss at the faulty lane, so the fault is judged
+# by how far it moves that lane's figure: the derated register costs far
+# more than this margin on any database that its stage delays fit.
+FLAT_FAULT_SHIFT = --good $(CHECKS_DIR)/flat_timing.json --session SS_func --lane 'lanes[0].lane' \
+  --figure setup_ps --margin 500
+
 flat-timing-fault: $(CHECK_FAULT_DIR)/lane-slow-register/SS_func.json
 	python3 scripts/checks/flat.py timing --sessions $(<D) --names SS_func --inputs fault \
 	  --out $(<D)/flat_timing.json > $(<D)/judge.log 2>&1 || echo "check exit $$?" >> $(<D)/judge.log
 	@cat $(<D)/judge.log
-	$(call expect_failure,$@,$(<D)/judge.log,lanes[0].lane setup,$(CHECKS_DIR)/flat_timing.log)
+	@test -s $(CHECKS_DIR)/flat_timing.json || { echo "$@: FAIL run flat-timing on the good inputs first"; exit 1; }
+	@grep -q "^check exit [1-9]" $(<D)/judge.log || { echo "$@: FAIL the check passed on a bad input"; exit 1; }
+	@grep -qF "lanes[0].lane setup" $(<D)/judge.log || { echo "$@: FAIL the check did not name the fault"; exit 1; }
+	@! python3 scripts/checks/fault_shift.py $(FLAT_FAULT_SHIFT) --fault $(CHECKS_DIR)/flat_timing.json \
+	  > $(<D)/shift_self.log 2>&1 || { echo "$@: FAIL the comparison passed the good inputs against themselves"; exit 1; }
+	python3 scripts/checks/fault_shift.py $(FLAT_FAULT_SHIFT) --fault $(<D)/flat_timing.json
+	@echo "$@: PASS the check failed on the bad input and the fault shows apart from the good inputs"
 
 flat-clock-fault: $(CHECK_FAULT_DIR)/lane-clock-offset/SS_func.json
 	python3 scripts/checks/flat.py clock --sessions $(<D) --names SS_func --inputs fault \
