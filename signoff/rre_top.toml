@@ -47,11 +47,18 @@ lef = "build/rre_lane/views/rre_lane.lef"
 gds = "build/rre_lane/6_final.gds"
 lib = { SS = "build/rre_lane/views/rre_lane_SS.lib", TT = "build/rre_lane/views/rre_lane_TT.lib", FF = "build/rre_lane/views/rre_lane_FF.lib" }
 
+# The scan inputs are held at 0 as well: in mission mode the scan port gates
+# that the scan stage adds hold every lane's scan inputs at 0, whatever the
+# scan_in ports carry, while the synthesised netlist, which has no such
+# gates, passes the ports straight to the lanes. With the ports held, the
+# comparison does not judge what the gates pass in mission mode when a
+# scan_in port is not 0; no check of the project's does either (make
+# four-state holds the ports at 0 too).
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after synthesis and are stitched into chains after placement"
+reason = "scan flip-flops replace the plain ones after synthesis and are stitched into chains after placement, and the scan port gates added with them hold the lanes' scan inputs at 0 in mission mode"
 
 [[crossing]]
 scheme = "reset"
