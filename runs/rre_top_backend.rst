@@ -562,24 +562,46 @@ setup -66.2 ps (SS, func) and hold -9.6 ps (FF, func), both missing;
 ``make targets`` misses only the outline. ``make handoff`` ran.
 
 ``signoff run signoff/rre_top.toml --record -j 6`` started on the same
-databases at 14:45 and had not ended when these records were written: its
-``drc`` check had 489 windows to run. The checks that had reported are in
-``rre_top_signoff_c4f734d.txt``: 16 passes, and misses in ``slack``,
-``electrical``, ``ir``, ``clocks``, ``lvs``, ``equiv``, ``rtl``,
-``structure`` and ``crossings``. The clock slew at TT (223.2 ps at 2,277
-pins) lies below the split clock gates, which drive up to 36 registers
-with no buffer, and the two LVS shorts are at the router's signal-to-supply
-violations. The last two were configuration faults (constant outputs and
-unread inputs that the Interface document defines, and a shift-mode
-crossing entry in a mode that is not searched); with 157b405 an ``--only
-structure,crossings`` run on the same databases passes both. The others
-stand in ``signoff/pending``.
+databases at 14:45 did not end; a second run, ``-j 10`` with the
+configuration of d7792c9, started at 17:32 and ended after 8,683 s
+(``rre_top_signoff_c4f734d.txt``, figures in ``signoff.csv``). Its verdict
+is SIGNOFF FAIL with 19 checks passing. ``slack``, ``electrical``,
+``clocks``, ``ir``, ``lvs`` and ``routing`` miss and stand in
+``signoff/pending``: the clock slew at TT (223.2 ps at 2,277 pins) lies
+below the split clock gates, which drive up to 36 registers with no
+buffer; the two LVS shorts and the routing check's 44 markers (34 spacing
+and 10 shorts on M3, 9 shorts in its trace) are the router's
+signal-to-supply violations at the via stacks. ``drc`` found nothing in its
+489 windows and failed only on its pending row, which is removed. ``levels``
+failed because the lane's last sign-off run predates the change F1 to
+``rre_merge_buffer.sv``. ``structure`` and ``crossings`` pass with the
+configuration of 157b405. The drc check takes an hour of the run and the
+routing check, which checks the die in strips at two tile sizes, two and a
+half hours.
+
+``equiv`` and ``rtl`` missed at the 48 lane scan inputs: in mission mode
+the scan port gates hold them at 0, while the synthesised netlist passes
+the scan_in ports straight to the lanes. ``[[inserted]]`` still refuses
+the lanes' pins as ports ("matches no port of the final netlist", tried
+again with this version of the command), so the comparison now holds the
+scan_in ports at 0 instead; an ``--only equiv,rtl`` run on the same
+databases passes ``equiv`` (6 of 6) and leaves ``rtl`` with its registers
+item (5 of 6). Those 11 registers (``control.dispatch.lane_ctl_data[47]``
+to ``[56]``, ``prq_data[47]``) read six RTL registers that synthesis
+removed as constant 1: ``control.dispatch.arm_channels[14]`` and ``[17]``
+have no reset and are loaded only with the channels of peers 4 and 5,
+whose bit 2 is always 1, and four bits of the peer queue's storage copy
+them. The comparison takes the removed registers as free inputs. A Yosys
+SAT miter of the 11 next states on the synthesised netlist, with the
+removed registers at their constants, proved them equal, and so did one
+with them free under an RTL invariant that a one-step induction proved
+(runs outside the repository; the final netlist was not compared so).
 
 Not done
 --------
 
-The sign-off run's ``drc``, ``routing`` and closing checks, and its record. The top has no routed-database repair stage for
-its setup, hold and slew misses. The next steps:
+The top has no routed-database repair stage for its setup, hold and slew
+misses. The next steps:
 
 - A scripted repair of the routed top (hold delay cells and slew buffers,
   placed and routed incrementally), since a full reroute takes about an

@@ -14,3 +14,19 @@ rre_lane,setup_slack_ns,0.028019
 rre_lane,synth_cells,22840
 rre_lane,timed_endpoints,23444
 rre_lane,wire_length_um,293398
+rre_top,bench_decision_cycles,11
+rre_top,bench_lane_cycles_per_rebuild,1736
+rre_top,bench_rebuild_cycles,1823
+rre_top,cell_area_um2,10867.1
+rre_top,core_area_um2,239423
+rre_top,die_area_um2,243850
+rre_top,excepted_endpoints,8
+rre_top,exceptions,5
+rre_top,hold_slack_ns,-0.019444
+rre_top,max_delays_ns,10.909
+rre_top,period_ns,0.909
+rre_top,power_mw,363.048
+rre_top,setup_slack_ns,-0.01194
+rre_top,synth_cells,49541
+rre_top,timed_endpoints,67803
+rre_top,wire_length_um,1.0895e+06

@@ -93,24 +93,28 @@ Open:
   grid has no M3 stripe, so the supply shapes are those of its via stacks
   from M2 to M7. The router was bounded at seven iterations, since its
   first stubborn-tiles iteration grew to 46 GB and was killed.
-- Top sign-off run (`runs/rre_top_backend.rst`, `signoff/pending`):
-  `signoff run signoff/rre_top.toml --record -j 6` on the final databases
-  of c4f734d had not ended when these records were written: `drc` was in
-  its windows, and `routing`, `levels`, `goals`, `faults` and `record` had
-  not reported. Of the checks that had (`runs/rre_top_signoff_c4f734d.txt`),
-  lock, size, design, bench (13 of 13), coverage, gatesim (20 of 20),
-  placement, mutants, grid, power, parasitics, corners, macros, sdc,
-  constrained and exceptions pass. `slack`, `electrical`, `ir` (2.51% VDD
-  and VSS against the top's 2.0% share), `clocks` (slew 223.2 ps at TT at
-  2,277 register clock pins, below the split gates, which drive their
-  registers unbuffered) and `lvs` (2 shorts, at the router's M3
-  violations) fail. `equiv` and `rtl` fail on the lanes' 48 scan inputs, which the scan
-  port gates hold at 0 in mission mode where the synthesised netlist ties
-  them to the ports (a `tool:` row, since `[[inserted]]` refuses macro
-  pins); `rtl` also finds 11 registers of `control.dispatch.lane_ctl_data`
-  whose next state differs from the RTL, with 6 RTL registers unpaired,
-  not yet analysed. `structure` and `crossings` failed on the
-  configuration and pass with its correction (157b405, `--only` run).
+- Top sign-off run (`runs/rre_top_backend.rst`, `runs/rre_top_signoff_c4f734d.txt`,
+  `signoff/pending`): `signoff run signoff/rre_top.toml --record -j 10` on
+  the final databases of c4f734d with the configuration of d7792c9 ran to
+  its end (8,683 s) and is recorded in `runs/signoff.csv`. Verdict SIGNOFF
+  FAIL: 19 checks pass (lock, size, structure, design, bench, coverage,
+  gatesim, placement, grid, mutants, crossings, macros, power, parasitics,
+  corners, exceptions, constrained, sdc, goals); `slack`, `electrical`,
+  `clocks` (slew 223.2 ps at TT at 2,277 register clock pins below the
+  split gates, which drive their registers unbuffered), `ir` (2.51% VDD
+  and VSS against the top's 2.0% share), `lvs` (2 shorts) and `routing`
+  (the router's 44 signal-to-supply markers on M3) miss. `drc` found
+  nothing in its 489 windows and failed only on its now stale pending row,
+  which is gone. `levels` failed because the lane's own last run predates
+  the RTL change F1. `equiv` and `rtl` missed at the lanes' 48 scan
+  inputs, which the scan port gates hold at 0 in mission mode; with the
+  scan_in ports held at 0 in the comparison (ff59e5b) an `--only
+  equiv,rtl` run on the same databases passes `equiv` and leaves `rtl`
+  with its registers item alone: 11 next states read six registers that
+  synthesis removed as constants (unreset, only ever loaded with 1). A
+  Yosys SAT miter outside the repository proved those 11 equal to the RTL
+  on the synthesised netlist under an RTL invariant; it was not repeated
+  on the final netlist.
 - Top timing, extracted: setup -11.9 ps at SS (23 endpoints, all from
   `rbd1_tready`), hold -19.4 ps at FF (267 endpoints, channel inputs to the
   hub's channel buffers) and -1.1 ps at TT (3); slew 459.9 ps at 46 pins at
@@ -123,11 +127,10 @@ Open:
   own register spread (163 to 277 ps after its clock pin) and the top's
   tree to the lane pins (391.0 ps at most) bound the clock figures.
 - Own checks: `flat-clock-fault` fails on its bad input as it should.
-  `flat-timing-fault` does not show its fault apart from the good inputs,
-  since the good inputs already miss setup at `lanes[0]` (-66.2 ps), the
-  lane that the fault derates (the fault reads -2,462.6 ps there); the
-  check's text match cannot tell them apart. `targets` misses only the top
-  outline; it read 0 of the top's 80 chains as stitched until it learnt
+  `flat-timing-fault` now judges its fault by the figure: the good inputs
+  already miss setup at `lanes[0]` (-66.2 ps), and the fault moves that
+  lane to -2,462.6 ps, which passes its 500 ps bar (run on c4f734d's final
+  databases). `targets` misses only the top outline; it read 0 of the top's 80 chains as stitched until it learnt
   to follow the top's scan port gates, and it still does not fail when a
   stitched database shows no chain at all.
 - `make signoff` from a clean checkout has not run to its end. `make
