@@ -597,16 +597,92 @@ removed registers at their constants, proved them equal, and so did one
 with them free under an RTL invariant that a one-step induction proved
 (runs outside the repository; the final netlist was not compared so).
 
+Clock gates split by spread (trial, not kept)
+---------------------------------------------
+
+Sign-off's ``clocks`` check reads the clock slew at TT below the split
+gates. A session on c4f734d's final databases (TT, extracted) gave each of
+the 344 gate nets its worst register clock slew against its registers'
+count and box: 107 nets are over 60 ps; the gates of 30 to 36 registers
+read 53 ps on average where their registers lie within 30 um and up to
+223.2 ps (``hub.lane[2].gate``) where they spread over 184 um. At SS the
+same nets read 1.33 times their TT slew on average.
+
+A trial tree stage split each gate into copies of at most 16 registers
+within 30 um (742 copies), in a build of its own from the same scan
+database. Its figures against the kept split of 36 registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Split of 16 within 30 um
+     - Split of 36 (kept)
+   * - Tree and its repair: setup at SS, hold at FF
+     - -53.4 ps, +3.7 ps (1,314 leaf pads)
+     - -47.8 ps, -41.1 ps (704 leaf pads)
+   * - Global route and repair
+     - -112.9 ps (TNS -23.3 ns), -24.4 ps
+     - -89.4 ps (TNS -10.4 ns), -73.2 ps
+   * - Hold mend
+     - -117.7 ps (TNS -20.9 ns), -22.5 ps
+     - -65.7 ps (TNS -7.8 ns), -20.5 ps
+
+The worst path stays ``rbd1_tready`` to ``drain_credit[0]_reg``, whose
+register is clocked 128 ps before the port's reference; the mend's setup
+was 52 ps worse and its total three times larger, so the trial was not
+routed, and the slow gates are buffered on the routed database instead
+(next section). The trial's four stage rows are in ``runs.csv``, under the
+commits of its working copy (d7792c9 and 3a6ac42, marked dirty).
+
+Routed-database repair
+----------------------
+
+``top-eco`` (``flow/top/eco.tcl``) repairs the routed top on its own
+extracted wires: ``5_route.odb`` is extracted in a session of its own, and
+the repair reads that SPEF at SS and FF. On c4f734d's routed database
+(setup -11.7 ps at SS, hold -19.4 ps at FF on those wires):
+
+#. Clock gates: 200 of the 344 gate nets had a register clock edge over
+   75 ps at SS (about 56 ps at TT). Their registers were split by location
+   into groups of at most 12 within 25 um, each on a ``BUFx4f`` at its
+   middle, driven by the gate: 684 buffers.
+#. Slew and capacitance at the limits less 10%: 86 violations; 24 cells
+   resized and 32 buffers in 72 nets.
+#. Setup to the 5 ps margin: 109 endpoints; worst +6.0 ps after the
+   repair, on estimated wires for the new nets.
+#. Hold to the 4 ps margin: 1,191 endpoints; 29 delay cells, and -1.8 ps
+   left at ``hub.channel[5].buffer.write_select[5]_reg`` where setup
+   leaves no room (RSZ-0064).
+#. Only new, moved and resized cells were legalized (1,678 cells, at most
+   44.1 um).
+#. Every signal net and the changed clock nets were routed again (64,723
+   nets); the other clock nets kept their wires. Routing only the nets of
+   the changed cells and their row neighbours (8,379 nets) was tried
+   first: the router's first iteration held 7,088 violations at a fifth
+   of the die and 31.7 GB, as a full route does, when a memory guard
+   stopped it (a sign-off run shared the machine).
+
+The route ran 80 minutes on 8 threads and fell to 47 violations by its
+sixth iteration (26,999, 4,584, 3,653, 237, 75, 47, 47; the first route of
+the same database: 26,173, 5,251, 4,394, 311, 71, 52, 44, 44). In its
+eighth iteration it grew from 36 to 42 GB in four minutes, and a memory
+guard (a script that stops the repair's session when less than 5 GB are
+free) stopped it before it wrote the database or its row in ``runs.csv``. No final database, extraction or sign-off has come from the
+repair yet; the repair's figures above are the resizer's own, on the
+routed database's extracted wires with estimates for the new nets. The
+route now ends after its seventh iteration (``TOP_ECO_ROUTE_END_ITER``),
+and the final stage still reads ``5_route.odb`` until the repair has run
+to its end. A second run started as these records were written.
+
 Not done
 --------
 
-The top has no routed-database repair stage for its setup, hold and slew
-misses. The next steps:
-
-- A scripted repair of the routed top (hold delay cells and slew buffers,
-  placed and routed incrementally), since a full reroute takes about an
-  hour.
+- The routed-database repair's run to its end, its final database and a
+  sign-off run on it; then the final stage reads its database.
 - The register tree's early leaves (``drain_credit[0]_reg`` clocked about
   120 ps before the mean at the mend) under the ``rbd1_tready`` paths.
 - The 44 signal-to-supply violations on M3 at the via stacks' landing
-  shapes.
+  shapes. 27 of the 28 signal nets in them are nets of the scan enable's
+  buffer tree that drive the SE pins of the hub's registers (the other is
+  ``net34715``); why the router leaves those nets there was not analysed.

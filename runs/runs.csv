@@ -111,3 +111,7 @@ f1abb02-dirty,rre_top,route,fail,,,,,,,,,3810
 c4f734d-dirty,rre_top,route,pass,,,,,44,,,,3482
 c4f734d-dirty,rre_top,final,pass,-11.7,-121.4,-19.4,,,10867.1,0.651,63796,430
 c4f734d-dirty,rre_top,gds,pass,,,,,,,,,33
+d7792c9-dirty,rre_top,tree,pass,,,,,,,,,553
+d7792c9-dirty,rre_top,cts,pass,-53.4,-7265.1,3.7,,,10865.8,0.651,61400,711
+d7792c9-dirty,rre_top,grt,pass,-112.9,-23346.3,-24.4,0,,10896.3,0.6512,61532,1170
+3a6ac42-dirty,rre_top,mend,pass,-117.7,-20878.2,-22.5,0,,11064.5,0.6519,63765,702

@@ -38,11 +38,15 @@ TOP_CTS_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT CTS_WIRE_LA
 TOP_GRT_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
   TOP_MIN_CLOCK_LAYER TOP_ROUTING_ADJUSTMENTS SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT
 TOP_ROUTE_VARS := TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_ROUTE_THREADS TOP_ROUTE_END_ITER
+TOP_ECO_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT RCX_RULES TOP_MIN_ROUTING_LAYER \
+  TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS TOP_ECO_ROUTE_END_ITER \
+  SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT TOP_ECO_SLEW_MARGIN \
+  TOP_ECO_CLOCK_SLEW_PS TOP_ECO_GATE_SINKS TOP_ECO_GATE_SPAN TOP_ECO_GATE_BUFFER
 TOP_FINAL_VARS := LIBS_SS LIBS_FF MACRO_LIBS SCAN_ENABLE_PORT FILL_CELLS RCX_RULES
 
 TOP_ENV := LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_VIEWS) SDC_FILES="$(TOP_SDC)" RRE_MODE=func
 
-.PHONY: top-floorplan top-place top-ir top-scan top-tree top-cts top-grt top-route top-final top-gds
+.PHONY: top-floorplan top-place top-ir top-scan top-tree top-cts top-grt top-route top-eco top-final top-gds
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
@@ -52,6 +56,7 @@ top-tree: $(TOP_DIR)/4_0_tree.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_2_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 images: runs/$(TOP)_place.png runs/$(TOP)_route.png
@@ -161,6 +166,23 @@ export TOP_ROUTE_THREADS := 8
 # the last violations to sign-off's drc and the pending list.
 export TOP_ROUTE_END_ITER := 7
 
+# The routed-database repair: its slew and capacitance margin in percent,
+# and the router's last iteration. Its route of c4f734d's repaired database
+# fell to 47 violations by iteration 5 (26,999, 4,584, 3,653, 237, 75, 47,
+# 47) and grew from 36 to 42 GB in iteration 7, where the memory guard
+# stopped it, so the repair's route ends after iteration 6.
+export TOP_ECO_SLEW_MARGIN := 10
+export TOP_ECO_ROUTE_END_ITER := 6
+# A clock gate whose registers see an edge slower than this at SS gets
+# buffers below it, each for at most this many registers within this spread
+# in um, of this cell. Sign-off judges 60 ps at TT; on the routed top the
+# gates' slews at SS were 1.33 times those at TT on average, so 75 ps at SS
+# stands for about 56 ps at TT.
+export TOP_ECO_CLOCK_SLEW_PS := 75
+export TOP_ECO_GATE_SINKS := 12
+export TOP_ECO_GATE_SPAN := 25
+export TOP_ECO_GATE_BUFFER := BUFx4f_ASAP7_75t_SL
+
 # The lane's routed GDS is merged into the top's. Set TOP_LANE_GDS empty to
 # stream the top with the lane cells left empty, for trials before the lane
 # is routed.
@@ -221,6 +243,22 @@ $(TOP_DIR)/stamps/route: $(TOP_DIR)/5_1_grt.odb FORCE
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
 	$(call run_stage,$(TOP),route,$(TOP_DIR)/reports/5_route.json,\
 	  $(TOP_ENV) openroad -no_splash -exit flow/top/detail_route.tcl)
+
+# slew, clock slew, setup and hold repair on the routed database's
+# extracted wires, and a new route of its signal nets and changed clock nets.
+# The final stage still reads the routed database itself: the repair's
+# first run was stopped in its route (runs/rre_top_backend.rst, section
+# Routed-database repair), and no final database has come from it yet.
+$(TOP_DIR)/stamps/eco: $(TOP_DIR)/5_route.odb FORCE
+	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
+	  flow/lane/extract.tcl flow/top/common.tcl flow/top/eco.tcl,$(call settings,$(TOP_ECO_VARS)))
+
+$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/stamps/eco
+	$(call run_stage,$(TOP),eco,$(TOP_DIR)/reports/5_2_eco.json,\
+	  mkdir -p $(TOP_DIR)/objects && \
+	  EXTRACT_DB=$(TOP_DIR)/5_route.odb EXTRACT_SPEF=$(TOP_DIR)/objects/5_route.spef \
+	  $(TOP_ENV) openroad -no_splash -exit flow/lane/extract.tcl && \
+	  $(TOP_ENV) openroad -no_splash -exit flow/top/eco.tcl)
 
 # fill, extraction and timing at both corners
 $(TOP_DIR)/stamps/final: $(TOP_DIR)/5_route.odb FORCE

@@ -43,7 +43,9 @@ the sign-off runs of the lane and the top and CI on 876a568. Runs are recorded i
 | Flat insertion and skew at SS | at most 595 ps, 100 ps | 697.5 ps, 130.2 ps (open) | `make flat-clock` on both final databases |
 | Top setup at SS and hold at FF, extracted | not negative | setup -11.9 ps at 23 endpoints, hold -19.4 ps at 267 (open) | `signoff run` of the top |
 | Top slew at SS | at most 320 ps | 459.9 ps at 46 pins (open) | `signoff run` of the top |
-| Top detailed route | clean | 44 violations on M3, signal to supply (open) | `top-route` |
+| Top clock slew at TT | at most 60 ps | 223.2 ps at 2,277 of 15,953 register clock pins (open) | `signoff run` of the top |
+| Top static IR at workload power | 2.0% share | 2.51% VDD and VSS (open) | `signoff run` of the top |
+| Top detailed route | clean | 44 violations on M3, signal to supply (open) | `top-route`, sign-off `routing` |
 | Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -66.2 ps, hold -9.6 ps (open) | `make flat-timing` on both final databases |
 | Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the final top |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
@@ -118,7 +120,16 @@ Open:
 - Top timing, extracted: setup -11.9 ps at SS (23 endpoints, all from
   `rbd1_tready`), hold -19.4 ps at FF (267 endpoints, channel inputs to the
   hub's channel buffers) and -1.1 ps at TT (3); slew 459.9 ps at 46 pins at
-  SS. The top has no routed-database repair stage yet.
+  SS. The routed-database repair `make top-eco` (`flow/top/eco.tcl`) is
+  written and ran once on c4f734d's routed database: it buffered 200 slow
+  clock gates (684 buffers), fixed 86 slew misses, brought setup to +6.0 ps
+  and hold to -1.8 ps on the resizer's estimates, and its new route fell
+  to 47 violations by its sixth iteration; a memory guard then stopped it
+  in its eighth, before it wrote a database. It has no final database or
+  sign-off run yet, and the final stage still reads the routed database.
+- A trial tree with the clock gates split to 16 registers within 30 um
+  left setup 52 ps worse at the hold mend (-117.7 ps) and was not kept
+  (`runs/rre_top_backend.rst`).
 - The top outline is 1.78:1 against 2.2:1, since six lanes fill three lane
   columns (`signoff/pending`).
 - Flat targets on both final databases: insertion 697.5 ps and skew
@@ -133,6 +144,10 @@ Open:
   databases). `targets` misses only the top outline; it read 0 of the top's 80 chains as stitched until it learnt
   to follow the top's scan port gates, and it still does not fail when a
   stitched database shows no chain at all.
+- The lane's own sign-off folder was emptied by a lane run that was
+  stopped to free memory, so the top's `levels` check fails until the
+  lane's run is repeated (it failed in the recorded top run too, since the
+  lane's earlier run predates F1).
 - `make signoff` from a clean checkout has not run to its end. `make
   handoff` ran on the final databases of both levels.
 - Mutant survivors at the lane (BIST element check, bank conflict, drain
@@ -161,6 +176,7 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 kit in `$FLOW_HOME`, and the
 | `make lane-scan`, `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-eco`, `make lane-final` | the lane's scan chains, clock tree, global and detailed route, routed-database repair, fill and extraction |
 | `make lane-views` | the lane's LEF and its Liberty views at SS, TT and FF |
 | `make top-scan`, `make top-tree`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-gds` | the top's stages after placement: scan chains and scan port gates, clock tree, its repair, global route with the hold mend and the gate to detailed routing, detailed route, fill and extraction, stream |
+| `make top-eco` | the top's routed-database repair (clock gate buffers, slew, setup and hold, and a new route); not yet read by `top-final` |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make flat-clock`, `make ir-maps`, `make targets` | the project's own checks, each with a `-fault` target that must see it fail (`four-state` has two: `four-state-fault` and `four-state-scan-fault`) |
 | `make signoff` | every level to GDS, `signoff run` at both levels and the own checks |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
