@@ -673,7 +673,10 @@ repair yet; the repair's figures above are the resizer's own, on the
 routed database's extracted wires with estimates for the new nets. The
 route now ends after its seventh iteration (``TOP_ECO_ROUTE_END_ITER``),
 and the final stage still reads ``5_route.odb`` until the repair has run
-to its end. A second run started as these records were written.
+to its end. A second run stopped at its slew repair (STA-0564,
+positional arguments), since its script was edited while it ran; it is the
+failed ``eco`` row in ``runs.csv``. A third run of the same script passed
+that point and was routing when these records were written.
 
 Not done
 --------

@@ -115,3 +115,4 @@ d7792c9-dirty,rre_top,tree,pass,,,,,,,,,553
 d7792c9-dirty,rre_top,cts,pass,-53.4,-7265.1,3.7,,,10865.8,0.651,61400,711
 d7792c9-dirty,rre_top,grt,pass,-112.9,-23346.3,-24.4,0,,10896.3,0.6512,61532,1170
 3a6ac42-dirty,rre_top,mend,pass,-117.7,-20878.2,-22.5,0,,11064.5,0.6519,63765,702
+f07ada2,rre_top,eco,fail,,,,,,,,,163

@@ -125,7 +125,8 @@ Open:
   clock gates (684 buffers), fixed 86 slew misses, brought setup to +6.0 ps
   and hold to -1.8 ps on the resizer's estimates, and its new route fell
   to 47 violations by its sixth iteration; a memory guard then stopped it
-  in its eighth, before it wrote a database. It has no final database or
+  in its eighth, before it wrote a database. Another run was routing when
+  these records were written. The repair has no final database or
   sign-off run yet, and the final stage still reads the routed database.
 - A trial tree with the clock gates split to 16 registers within 30 um
   left setup 52 ps worse at the hold mend (-117.7 ps) and was not kept
