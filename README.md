@@ -93,8 +93,9 @@ Open:
 - Top: routed, filled and streamed to GDS (c4f734d), with 44 router
   violations left on M3, each between a signal and a supply net; the top's
   grid has no M3 stripe, so the supply shapes are those of its via stacks
-  from M2 to M7. The router was bounded at seven iterations, since its
-  first stubborn-tiles iteration grew to 46 GB and was killed.
+  from M2 to M7. The router ends after its iteration 7 (eight iterations
+  from 0), since its first stubborn-tiles iteration grew to 46 GB and was
+  killed.
 - Top sign-off run (`runs/rre_top_backend.rst`, `runs/rre_top_signoff_c4f734d.txt`,
   `signoff/pending`): `signoff run signoff/rre_top.toml --record -j 10` on
   the final databases of c4f734d with the configuration of d7792c9 ran to
