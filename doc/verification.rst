@@ -176,3 +176,6 @@ itself, in the same target.
      - The lane draws ten times its estimated logic power.
    * - ``targets-fault``
      - Every third logic cell of the lane is swapped to its SLVT twin.
+   * - ``targets-chain-fault``
+     - Every scan input port of the final lane is cut from its chain, so
+       that the routed database shows no stitched chain.

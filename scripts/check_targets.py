@@ -289,6 +289,9 @@ def follow(scan_input):
 
 traced = {scan_input: follow(scan_input) for scan_input in scan_inputs}
 stitched = [name for name, (end, members) in traced.items() if end != "unstitched"]
+if not stitched and scan_flops and highest_wire:
+    # chains are stitched after placement, so a routed database must show them
+    miss(f"the database is routed, but none of its {len(scan_inputs)} chains is stitched")
 if stitched:
     ends = [end for end, members in traced.values() if end in scan_outputs]
     for scan_input, (end, members) in traced.items():

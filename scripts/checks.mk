@@ -51,10 +51,10 @@ define expect_failure
 endef
 
 .PHONY: checks checks-faults checks-dev-inputs flat-timing flat-clock ir-maps targets
-.PHONY: flat-timing-fault flat-clock-fault ir-maps-fault targets-fault
+.PHONY: flat-timing-fault flat-clock-fault ir-maps-fault targets-fault targets-chain-fault
 
 checks: flat-timing flat-clock ir-maps targets
-checks-faults: flat-timing-fault flat-clock-fault ir-maps-fault targets-fault
+checks-faults: flat-timing-fault flat-clock-fault ir-maps-fault targets-fault targets-chain-fault
 
 # development stand-ins, rewritten whenever their database changes
 checks-dev-inputs: $(CHECK_DEV_DIR)/$(LANE).spef $(CHECK_DEV_DIR)/$(TOP).spef
@@ -160,6 +160,17 @@ targets-fault:
 	  $(CHECK_SETTINGS) > $(CHECK_FAULT_DIR)/targets/judge.log 2>&1 || echo "check exit $$?" >> $(CHECK_FAULT_DIR)/targets/judge.log
 	@grep -v "^swig/python\|ORD-0039" $(CHECK_FAULT_DIR)/targets/judge.log
 	$(call expect_failure,$@,$(CHECK_FAULT_DIR)/targets/judge.log,logic cells are SLVT,$(CHECKS_DIR)/targets_$(LANE).log)
+
+# fault: the lane's routed chains cut from their scan inputs
+targets-chain-fault:
+	$(call need,$(CHECK_LANE_DB),$@)
+	@mkdir -p $(CHECK_FAULT_DIR)/targets_chain
+	openroad -python -no_splash -exit scripts/checks/targets_chain_fault.py $(CHECK_LANE_DB) \
+	  $(CHECK_FAULT_DIR)/targets_chain/$(LANE).odb 2>&1 | grep -v "^swig/python\|ORD-0039"
+	openroad -python -no_splash -exit scripts/check_targets.py $(CHECK_FAULT_DIR)/targets_chain/$(LANE).odb \
+	  $(CHECK_SETTINGS) > $(CHECK_FAULT_DIR)/targets_chain/judge.log 2>&1 || echo "check exit $$?" >> $(CHECK_FAULT_DIR)/targets_chain/judge.log
+	@grep -v "^swig/python\|ORD-0039" $(CHECK_FAULT_DIR)/targets_chain/judge.log
+	$(call expect_failure,$@,$(CHECK_FAULT_DIR)/targets_chain/judge.log,none of its,$(CHECKS_DIR)/targets_$(LANE).log)
 
 # static drop of each lane placement: the lane's own solver run, the top's
 # under the bump array, and their sum at every lane node

@@ -143,9 +143,11 @@ Open:
   `flat-timing-fault` now judges its fault by the figure: the good inputs
   already miss setup at `lanes[0]` (-66.2 ps), and the fault moves that
   lane to -2,462.6 ps, which passes its 500 ps bar (run on c4f734d's final
-  databases). `targets` misses only the top outline; it read 0 of the top's 80 chains as stitched until it learnt
-  to follow the top's scan port gates, and it still does not fail when a
-  stitched database shows no chain at all.
+  databases). `targets` misses only the top outline; it read 0 of the top's 80 chains
+  as stitched until it learnt to follow the top's scan port gates, and it
+  now fails on a routed database that shows no stitched chain
+  (`targets-chain-fault`, the lane's final database with its scan inputs
+  cut, fails it as it should).
 - The lane's own sign-off folder was emptied by a lane run that was
   stopped to free memory, so the top's `levels` check fails until the
   lane's run is repeated (it failed in the recorded top run too, since the
