@@ -755,6 +755,39 @@ mend on extracted wires.
 
 With F2, ``rtl`` passes all six items, its registers item included.
 
+Buffers below the clock gates at the tree stage (trial, not kept)
+-----------------------------------------------------------------
+
+To meet sign-off's clock slew before routing, a trial tree stage hung the
+registers below every clock gate copy in groups of at most 12 within 25 um
+on ``BUFx4f`` buffers at their middles, the split that the routed-database
+repair uses for its slow gates, ahead of the register tree and the balance.
+It ran in a side folder from the rebuilt scan database with the lane views
+of 4614b51's flow (the script is not kept).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Buffers below the gates (trial)
+     - Kept flow (rebuild with F2)
+   * - Tree
+     - 344 gate copies, 1,087 buffers; 885 leaf pads, 8 pad buffers
+     - 893 leaf pads, 8 pad buffers
+   * - Tree and its repair: setup at SS, hold at FF and at SS
+     - -44.7 ps (TNS -9.9 ns), -34.0 ps, +6.4 ps
+     - -25.0 ps (TNS -3.2 ns), -38.5 ps, -25.1 ps
+   * - Global route, before its setup repair
+     - -77.2 ps, 816 endpoints
+     - -63.9 ps, 629 endpoints
+
+The worst path stayed ``rbd1_tready`` to ``merge.arbiter.last[1]_reg``,
+whose register is clocked 104 ps before the ports' reference at SS; the
+reference, the registers' mean arrival, moved 8 ps later with the gated
+registers behind their buffers. The global-route stage's setup repair had
+not ended after 28 minutes (the kept stage took 13 in all), so the trial
+was stopped there and the slow gates stay with the routed-database repair.
+
 Not done
 --------
 

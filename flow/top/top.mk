@@ -169,9 +169,15 @@ export TOP_ROUTE_THREADS := 8
 # the slowest of its tail too). With F2 the route reached 34 violations by
 # iteration 5, and iteration 7 was already a stubborn-tiles one: it grew from
 # 30 to 45 GB in three minutes and the memory guard stopped it before it
-# wrote the database. The route ends after iteration 6 and leaves the last
-# violations to sign-off's drc and the pending list.
-export TOP_ROUTE_END_ITER := 6
+# wrote the database. The route ended after iteration 6 (db5a2cc: 19,607
+# violations after iteration 0, 34 after iteration 6, 3,943 s).
+# This route's wires serve the routed-database repair's extraction alone:
+# the repair then clears every signal net and routes it again (on c4f734d
+# its route began at 26,999 violations, the first route at 26,173), and
+# only clock nets that it leaves alone keep these wires. So the route ends
+# after iteration 1, which saves the half hour of iterations 2 to 6, and
+# the repair's route sets the final violations.
+export TOP_ROUTE_END_ITER := 1
 
 # The routed-database repair: its slew and capacitance margin in percent
 # (the lane's repair route lengthened loads from under the 320 ps limit to
