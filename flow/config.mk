@@ -101,7 +101,12 @@ export MAX_BUFFER_PERCENT := 40
 # routed-database repair
 export ECO_BUFFER := BUFx4f_ASAP7_75t_L
 
-# hold touch-up after the repair's route: the margin at FF, and the first
-# hold cell's delay at SS, which the endpoint's setup slack must cover
+# hold touch-up after the repair's route: the margin at FF. The touch-up
+# swaps threshold voltages and reads neither of the next two, which belonged
+# to its delay-cell version (TOUCH_CELL_SS_PS, the hold cell's delay at SS,
+# and TOUCH_NEIGHBOUR_UM, the reach of the cleared neighbours); they stay in
+# the stage's settings until the lane is next rebuilt, since taking them out
+# changes the stage's stamp and rebuilds the lane and the top after it.
 export TOUCH_HOLD_MARGIN_PS := 2
 export TOUCH_CELL_SS_PS := 60
+export TOUCH_NEIGHBOUR_UM := 2

@@ -1,11 +1,21 @@
+# Hold touch-up on the repaired lane's routed wires, without new cells or
+# wires. The repair moves far loads of the read registers behind a buffer
+# while the registers' nets keep their old extracted wires, so its hold
+# repair sees those nets slower than the stubs that its route then lays; a
+# few hold misses are left on the routed wires (one at FF, -3.3 ps, on
+# accumulate.read_data[492]_reg/QN to q_contribution[238]_reg/SI).
+#
+# A delay cell there needs a new route, and the router then passes the whole
+# lane: with the new cell's nets and those of its 14 neighbours cleared, its
+# first iteration ended at 10,494 violations, as the repair's full route
+# does, and after 64 iterations 155 were left. So the cells on each missing
+# path swap to a slower threshold voltage of the same cell (SLVT to LVT to
+# RVT), whose layout and pins are the same: the wires stay as they are.
 source flow/lane/common.tcl
 read_corners {SS FF}
 read_db $::env(LEVEL_DIR)/5_2_eco.odb
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(LEVEL_DIR)/objects/5_2_eco.spef
@@ -15,81 +25,97 @@ read_constraints
 puts "touch: before"
 set before [stage_figures {SS FF}]
 
-# The repair moves far loads of the read registers behind a buffer while the
-# registers' nets keep their old extracted wires, so its hold repair sees
-# those nets slower than the stubs that its route then lays. The hold misses
-# left on the routed wires each get one delay cell ahead of the endpoint,
-# where setup at SS keeps room for it.
 set margin $::env(TOUCH_HOLD_MARGIN_PS)
-set cell [lindex $::env(HOLD_CELLS) 0]
-unset_dont_use [get_lib_cells $cell]
-set misses {}
-foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-  lappend misses [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
-}
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set inserted {}
-set skipped {}
-foreach miss $misses {
-  lassign $miss name slack
-  set pin [get_pins $name]
-  set setup [get_property $pin slack_max]
-  if {$setup ne "INF" && $setup < $::env(TOUCH_CELL_SS_PS) + $::env(SETUP_MARGIN_PS)} {
-    lappend skipped $name
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  set index [expr {[llength $inserted] / 2 + 1}]
-  insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
-    -buffer_name touch_hold_$index -net_name touch_hold_net_$index -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-  lappend inserted $net [$iterm getNet]
-}
-puts "touch: [llength $misses] hold misses under $margin ps, [expr {[llength $inserted] / 2}] delay cells, [llength $skipped] left for setup"
+set setup_floor $::env(SETUP_MARGIN_PS)
 
-if {[llength $inserted] == 0} {
-  write_db $::env(LEVEL_DIR)/5_3_touch.odb
-  write_figures $reports/5_3_touch.json [dict create drc 0 cells 0 misses [llength $misses] skipped [llength $skipped]]
-  exit
+proc hold_misses {margin} {
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set cells {}
+    foreach pin [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+    lappend misses [list [get_full_name [$end pin]] $cells]
+  }
+  return $misses
 }
 
-# only the new cells are legalized
-set locked {}
-foreach inst [$block getInsts] {
-  if {![string match touch_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# the same cell at the next slower threshold voltage, or none
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      set slower [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$slower ne "NULL"} {
+        return $slower
+      }
+      return ""
+    }
   }
+  return ""
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# only the nets of the new cells are routed again
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
+proc worst_setup {} {
+  return [sta::worst_slack -max -scene SS]
 }
-global_route -start_incremental
-foreach net [lsort -unique $inserted] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# Greedy rounds: on each missing path, the swap that gains the endpoint the
+# most hold slack while setup at SS stays above the margin is kept, until
+# the endpoint meets the margin or no swap is left.
+set swaps {}
+set left {}
+foreach miss [hold_misses $margin] {
+  lassign $miss endpoint cells
+  set pin [get_pins $endpoint]
+  while {[get_property $pin slack_min] < $margin} {
+    set slack [get_property $pin slack_min]
+    set best ""
+    set best_slack $slack
+    foreach inst $cells {
+      set slower [slower_master $inst]
+      if {$slower eq "" || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set own [$inst getMaster]
+      $inst swapMaster $slower
+      set trial [get_property $pin slack_min]
+      if {$trial > $best_slack && [worst_setup] >= $setup_floor} {
+        set best $inst
+        set best_slack $trial
+      }
+      $inst swapMaster $own
+    }
+    if {$best eq ""} {
+      lappend left $endpoint
+      break
+    }
+    set from [[$best getMaster] getName]
+    $best swapMaster [slower_master $best]
+    lappend swaps [list [$best getName] $from [[$best getMaster] getName]]
+    puts [format "touch: %s %s to %s, %s hold %.1f to %.1f ps" [$best getName] $from \
+      [[$best getMaster] getName] $endpoint $slack $best_slack]
   }
 }
-global_route -end_incremental -allow_congestion
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/5_3_touch_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
+puts "touch: [llength $swaps] cells swapped to a slower threshold voltage, [llength $left] endpoints left"
+set after [stage_figures {SS FF}]
 write_db $::env(LEVEL_DIR)/5_3_touch.odb
 
-set figures [dict create drc $violations cells [expr {[llength $inserted] / 2}] misses [llength $misses] \
-  skipped [llength $skipped]]
+set figures [dict create swaps [llength $swaps] left [llength $left]]
 dict for {key value} $before {
   dict set figures before_$key $value
 }
+dict for {key value} $after {
+  dict set figures $key $value
+}
 write_figures $reports/5_3_touch.json $figures
-if {$violations > 0} {
-  utl::error FLW 43 "the touch-up's routing left $violations violations, listed in $reports/5_3_touch_drc.rpt"
+if {[llength $left] > 0} {
+  utl::error FLW 43 "the touch-up left [llength $left] hold endpoints under the $margin ps margin: $left"
 }
