@@ -148,3 +148,13 @@ e35a831-dirty,rre_lane,gds,pass,,,,,,,,,8
 240dd18-dirty,rre_lane,touch,fail,,,,,,,,,99
 240dd18-dirty,rre_lane,touch,fail,,,,,,,,,88
 db5a2cc,rre_top,route,pass,,,,,34,,,,3943
+f1b9822,rre_lane,eco,pass,,,,,0,,,,2759
+f1b9822-dirty,rre_lane,touch,fail,,,,,,,,,433
+df292c1-dirty,rre_lane,touch,fail,,,,,,,,,2594
+df292c1-dirty,rre_lane,touch,fail,,,,,,,,,72
+df292c1-dirty,rre_lane,touch,pass,0.0,0.0,3.3,,,4599.7,0.5595,28649,88
+f250288-dirty,rre_lane,final,pass,0.0,0.0,3.3,,,4599.7,0.5595,28649,84
+f250288-dirty,rre_lane,views_SS,pass,,,,,,,,,45
+f250288-dirty,rre_lane,views_TT,pass,,,,,,,,,48
+f250288-dirty,rre_lane,views_FF,pass,,,,,,,,,45
+f250288-dirty,rre_lane,gds,pass,,,,,,,,,10
