@@ -289,3 +289,54 @@ the top's route, so the touch-up has not yet run to its end.
      - +28.0 ps, +1.7 ps
      - +18.8 ps, +1.7 ps
      - +24.6 ps, -3.3 ps
+
+The committed flow to its end: a threshold-voltage touch-up
+-----------------------------------------------------------
+
+The committed lane flow (repair of 06dbca5 and the touch-up) ran from the
+routed lane of the rebuild. The repair (2,759 s, most of it its route of
+every signal net: 10,521 violations after iteration 0, none after
+iteration 6) left setup at SS +23.4 ps and hold at FF -3.3 ps at one scan
+hop on its extracted wires, the same endpoint as in the side build.
+
+The delay-cell touch-up placed its one cell and cleared the nets of the new
+cell and of its 14 neighbours (41 nets). Its route stopped on DRT-1231
+(``accumulate.loaded_row[3]_reg/SE`` without an access point, on a cell
+that is not beside the new one); with that pin's net cleared too, the route
+passed the whole lane again (10,494 violations after iteration 0, as a full
+route) and stood at 155 violations from its fifth to its 64th iteration,
+when the stage stopped on them. A new cell on a routed lane costs a full
+route here.
+
+The touch-up now swaps cells on each path under the 2 ps hold margin to a
+slower threshold voltage of the same cell, whose layout and pins are the
+same, so the routed wires stay. Each round keeps the swap that gains the
+endpoint most while setup at SS stays above the 5 ps margin (f250288). On
+the repaired lane it swapped ``accumulate.read_data[492]_reg`` from
+``SDFHx1`` LVT to RVT: the hop went from -3.3 ps to +4.8 ps, worst hold at
+FF to +3.3 ps, setup at SS unchanged, in seconds.
+
+The final stage read setup +23.4 ps at SS, hold +3.3 ps at FF, 28,649
+cells, insertion 299.3 ps and skew 108.6 ps at SS, and no slew miss at
+SS. The pending rows for ``clocks`` and ``electrical`` were taken out and
+the sign-off run recorded (``rre_lane_signoff_bb67b16.txt``,
+``signoff.csv``): SIGNOFF PASS with 27 checks passing, 1,204 s at -j 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off at the lane
+     - Rebuild (4614b51)
+     - Committed flow (f250288)
+   * - Slew at SS, worst pin
+     - 21 pins over, 412.2 ps
+     - none over, 286.8 ps
+   * - Clock slew at TT, worst pin
+     - 7 pins over, 64.2 ps
+     - none over, 47.4 ps
+   * - Setup at SS, hold at FF
+     - +18.8 ps, +1.7 ps
+     - +24.6 ps, +3.3 ps
+   * - Static IR, VDD and VSS
+     - 0.34%
+     - 0.34%, 0.27%

@@ -158,3 +158,7 @@ f250288-dirty,rre_lane,views_SS,pass,,,,,,,,,45
 f250288-dirty,rre_lane,views_TT,pass,,,,,,,,,48
 f250288-dirty,rre_lane,views_FF,pass,,,,,,,,,45
 f250288-dirty,rre_lane,gds,pass,,,,,,,,,10
+bb67b16,rre_top,floorplan,pass,,,,,,9645.8,0.6446,60709,325
+bb67b16-dirty,rre_top,place,pass,-296.8,-6554.1,21.7,0.194,,10408.5,0.6478,68772,352
+bb67b16-dirty,rre_top,scan,pass,0.0,0.0,21.7,,,9928.9,0.6471,53879,59
+bb67b16-dirty,rre_top,tree,pass,,,,,,,,,469

@@ -10,20 +10,18 @@ result, original or rebuilt, completes the read's tag exactly once. It runs at
 
 ![Routed rebuild lane](runs/rre_lane_route.png)
 
-The picture is the routed lane (`lane-final` on e280ca0 with the scripts of
-the commit that added it): six SRAM macros along the north edge as three
+The picture is the routed lane (the command of `make runs/rre_lane_route.png`
+on the final lane of f250288's flow): six SRAM macros along the north edge as three
 facing pairs, the datapath below them and the spine edge along the south,
 where every port is placed.
 
 ## Targets and results
 
-The lane's figures come from its flow to GDS, rebuilt from an empty build
-folder with the flow of 4614b51, and a full `signoff run` of that lane with
-the bench of f4ec69f (`runs/rre_lane_backend.rst`, section Rebuild and the
-repair's margins). The lane flow committed since (06dbca5, 240dd18) changes
-the routed-database repair and adds a hold touch-up; a side build of the
-repair's change passed `electrical` and `clocks`, and that flow has not
-been rebuilt in full. The top's figures in the table come from its flow on
+The lane's figures come from its committed flow to GDS (f250288: the
+routed-database repair of 06dbca5 and the threshold-voltage hold touch-up)
+and a full `signoff run --record` of that lane under bb67b16, SIGNOFF PASS
+(`runs/rre_lane_backend.rst`, section The committed flow to its end;
+`runs/rre_lane_signoff_bb67b16.txt`). The top's figures in the table come from its flow on
 c4f734d (before the RTL change F2), the project's own checks on those final
 databases and its `signoff run` on the same databases
 (`runs/rre_top_backend.rst`); the top rebuilt with F2 has reached detailed
@@ -36,14 +34,14 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | Rebuild, first peer beat to last drained beat | at most 1,849 cycles | 1,823 | bench `workload` |
 | Lane cycles per rebuild (throughput) | at most 1,849 | 1,736 | bench `workload` |
 | Decision and peer requests after acceptance | at most 12 cycles | 11 | bench `workload`, `burst` |
-| Lane setup at SS and hold at FF, extracted | not negative | +18.8 ps, +1.7 ps | `signoff run` of the lane |
-| Lane slew at SS | at most 320 ps | 412.2 ps at 21 pins (open) | `signoff run` of the lane |
-| Lane clock slew at TT | at most 60 ps | 64.2 ps at 7 pins (open) | `signoff run` of the lane |
-| Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% | `signoff run` of the lane |
+| Lane setup at SS and hold at FF, extracted | not negative | +24.6 ps, +3.3 ps | `signoff run` of the lane |
+| Lane slew at SS | at most 320 ps | 286.8 ps at worst | `signoff run` of the lane |
+| Lane clock slew at TT | at most 60 ps | 47.4 ps at worst | `signoff run` of the lane |
+| Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% VDD, 0.27% VSS | `signoff run` of the lane |
 | Lane DRC, LVS, routing, equivalence, gate-level bench | clean | pass | `signoff run` of the lane |
 | Lane outline and utilization | near square, 53% | 157.8 x 152.8 um die, 55.9% of the core (fill aside) | `lane-final`, `signoff run` of the lane |
 | SLVT share | at most 25% | lane 1.9%, top 4.3% | `make targets` on c4f734d's final databases of both levels |
-| Lane clock insertion at SS | 230 ps in the six-lane split | 297.3 ps, skew 106.5 ps with the memory clock pins (open) | `lane-final` |
+| Lane clock insertion at SS | 230 ps in the six-lane split | 299.3 ps, skew 108.6 ps with the memory clock pins (open) | `lane-final` |
 | Flat insertion and skew at SS | at most 595 ps, 100 ps | 697.5 ps, 130.2 ps (open) | `make flat-clock` on c4f734d's final databases of both levels |
 | Top setup at SS and hold at FF, extracted | not negative | setup -11.9 ps at 23 endpoints, hold -19.4 ps at 267 (open) | `signoff run` of the top on c4f734d |
 | Top slew at SS | at most 320 ps | 459.9 ps at 46 pins (open) | `signoff run` of the top on c4f734d |
@@ -62,7 +60,7 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | Lane cells after synthesis | about 22,000 | 22,840 | `lane-synth` |
 | Top cells after synthesis (buffers, ties, lanes aside) | 51,000 (1.5 x 34,000) | 45,263 | `top-synth` |
 
-`LANES` is 6. The routed lane holds 28,608 cells and the routed top of c4f734d 63,796
+`LANES` is 6. The routed lane holds 28,649 cells and the routed top of c4f734d 63,796
 (fill aside): 704 of them pad its register tree's early leaves and 2,284
 are delay cells of the hold mend.
 
@@ -85,24 +83,16 @@ table (`doc/design_review.rst`), the reference model and the race protocol
 models (`model/`, `doc/race_model.rst`), the RTL of both levels, the
 testbench, constraints for both modes at both levels, the lane's flow to GDS
 (`runs/rre_lane_backend.rst`), and the project's own gate-level and
-physical checks (`doc/verification.rst`). The lane rebuilt from an empty
-build folder (flow of 4614b51) passes 25 checks of its full sign-off run
-and leaves `clocks` and `electrical` open in `signoff/pending` (SIGNOFF
-OPEN, `runs/rre_lane_signoff_f4ec69f.txt`).
+physical checks (`doc/verification.rst`). The lane, built by its committed
+flow (f250288), is signed off: its full sign-off run under bb67b16 is
+SIGNOFF PASS with 27 checks passing and nothing pending
+(`runs/rre_lane_signoff_bb67b16.txt`).
 
 Open:
 
-- Lane: slew at 21 pins at SS (412.2 ps at worst) and clock slew at TT at
-  seven pins (64.2 ps), both left by the routed-database repair, whose
-  route lays every signal net afresh. The committed repair (06dbca5)
-  repairs every net to 30% under the slew limit and clock pins over 60 ps
-  at SS; a side build of it from the same routed lane passed `electrical`
-  and `clocks` and missed hold at FF by 3.3 ps at one scan hop. The hold
-  touch-up stage that follows it (`make lane-touch`, 240dd18 and f4b1c67)
-  placed its one delay cell there, and its route was stopped for memory
-  before it ended, so the committed lane flow has not run to its end. The
-  lane's clock insertion of 297.3 ps is over the 230 ps of the six-lane
-  split.
+- Lane: the clock insertion of 299.3 ps at SS (`lane-final`) is over the
+  230 ps of the six-lane split; the flat insertion and skew stand open
+  below.
 - Top, rebuilt with F2 on the rebuilt lane (`runs/rre_top_backend.rst`,
   section Rebuild with F2): setup at the hold mend -35.8 ps at SS (was
   -65.7 ps on c4f734d) and hold -43.2 ps at FF, detailed route to
