@@ -788,14 +788,79 @@ registers behind their buffers. The global-route stage's setup repair had
 not ended after 28 minutes (the kept stage took 13 in all), so the trial
 was stopped there and the slow gates stay with the routed-database repair.
 
+Rebuild on the signed-off lane
+------------------------------
+
+The lane's committed flow changed its views (f250288), so the top was built
+again from its floorplan with ``make top-gds`` (commits bb67b16 to 4f1fa3a
+in ``runs.csv``; the top's scripts are those of df292c1, whose first
+detailed route ends after iteration 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Rebuild with F2 (old lane views)
+     - On the signed-off lane
+   * - Tree and its repair: setup at SS, hold at FF
+     - -25.0 ps, -38.5 ps (893 leaf pads)
+     - -11.7 ps (TNS -0.1 ns), -36.1 ps (633 leaf pads)
+   * - Global route and repair
+     - -39.0 ps, -62.1 ps
+     - -37.3 ps, -57.0 ps
+   * - Hold mend
+     - -35.8 ps, -43.2 ps (2,429 cells, 488 endpoints left)
+     - -31.3 ps, -46.3 ps (2,085 cells, 900 endpoints left)
+   * - First detailed route
+     - 34 violations after iteration 6, 3,943 s
+     - 5,226 violations after iteration 1, 2,570 s
+   * - Routed-database repair (resizer's figures before its route)
+     - not run
+     - setup -14.6 ps, hold -54.4 ps at FF on the extracted wires; 344
+       gate copies over 60 ps given 1,094 buffers; 284 slew misses (104
+       cells resized, 153 buffers); setup repaired to +5.7 ps; hold from
+       -55.9 ps to -3.8 ps with 10 delay cells
+   * - Repair's route (every signal net again)
+     - not run
+     - 57 violations after iteration 6 (27,844, 4,682, ..., 73, 52, 57);
+       4,228 s for the stage
+   * - Final stage, extracted: setup at SS, hold at FF
+     - -24.4 ps, -42.9 ps (side folder, no repair)
+     - -71.5 ps (TNS -3.0 ns), -6.1 ps; hold at SS +3.4 ps
+
+The final stage also read 66,416 cells, 5.4% SLVT, utilization 65.2%, lane
+pins at up to 389.2 ps and the registers' skew at 74.6 ps at SS, and three
+slew misses at SS (380.6 ps at ``place34630/A``).
+
+The repair closed most of the hold misses on the channel inputs, and its
+gate buffers were the first to run to the end of a route. Its hold repair,
+though, put its ten delay cells (``HB2xp67``) on the port side of the
+channel inputs, where each drives the long wire to the hub: the worst setup
+path, ``ch2_valid`` to ``hub.channel[2].buffer.empty_reg``, passes
+``hold49776`` at 130.3 ps for 6.8 fF, and ``ch2_tag[14]`` to
+``entry[3].storage[142]`` passes ``hold49928`` at 141.7 ps for 8.6 fF and
+202 ps of slew. The resizer judged those cells without wires: it reported
+EST-0027 (no estimated parasitics, wire load models used) for the nets it
+made, since the session holds only the extracted SPEF. So setup fell from
+the repair's +5.7 ps to -71.5 ps once the route laid the wires. The next
+repair has to give its new nets estimated wires, or keep its delay cells
+beside their endpoints; neither is done yet.
+
+The sign-off run on these databases (``signoff run --record -j 12``)
+started when the GDS stood, and had not ended when this record was
+written.
+
 Not done
 --------
 
-- The routed-database repair's run to its end, its final database and a
-  sign-off run on it; then the final stage reads its database.
+- A recorded sign-off run of the top built on the signed-off lane, to its
+  end (started, not ended at the time of this record).
+- The routed-database repair's delay cells on estimated wires (see Rebuild
+  on the signed-off lane).
 - The register tree's early leaves (``drain_credit[0]_reg`` clocked about
   120 ps before the mean at the mend) under the ``rbd1_tready`` paths.
-- The 44 signal-to-supply violations on M3 at the via stacks' landing
+- The route's last violations (57 after the repair's route) and the 44
+  signal-to-supply violations on M3 of c4f734d at the via stacks' landing
   shapes. 27 of the 28 signal nets in them are nets of the scan enable's
   buffer tree that drive the SE pins of the hub's registers (the other is
   ``net34715``); why the router leaves those nets there was not analysed.

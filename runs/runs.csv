@@ -162,3 +162,10 @@ bb67b16,rre_top,floorplan,pass,,,,,,9645.8,0.6446,60709,325
 bb67b16-dirty,rre_top,place,pass,-296.8,-6554.1,21.7,0.194,,10408.5,0.6478,68772,352
 bb67b16-dirty,rre_top,scan,pass,0.0,0.0,21.7,,,9928.9,0.6471,53879,59
 bb67b16-dirty,rre_top,tree,pass,,,,,,,,,469
+4f1fa3a,rre_top,cts,pass,-11.7,-116.1,-36.1,,,10752.6,0.6506,62346,434
+4f1fa3a-dirty,rre_top,grt,pass,-37.3,-1802.2,-57.2,0,,10768.8,0.6506,62408,419
+4f1fa3a-dirty,rre_top,mend,pass,-31.3,-592.3,-51.6,0,,10927.2,0.6513,64526,403
+4f1fa3a-dirty,rre_top,route,pass,,,,,5226,,,,2570
+4f1fa3a-dirty,rre_top,eco,pass,,,,,57,,,,4228
+4f1fa3a-dirty,rre_top,final,pass,-71.5,-2973.7,-6.1,,,11116.8,0.6521,66416,510
+4f1fa3a-dirty,rre_top,gds,pass,,,,,,,,,37

@@ -21,11 +21,14 @@ The lane's figures come from its committed flow to GDS (f250288: the
 routed-database repair of 06dbca5 and the threshold-voltage hold touch-up)
 and a full `signoff run --record` of that lane under bb67b16, SIGNOFF PASS
 (`runs/rre_lane_backend.rst`, section The committed flow to its end;
-`runs/rre_lane_signoff_bb67b16.txt`). The top's figures in the table come from its flow on
-c4f734d (before the RTL change F2), the project's own checks on those final
-databases and its `signoff run` on the same databases
-(`runs/rre_top_backend.rst`); the top rebuilt with F2 has reached detailed
-routing (section Rebuild with F2 there). The bench, coverage and mutants
+`runs/rre_lane_signoff_bb67b16.txt`). The top's timing, slew and
+route rows come from its rebuild on the signed-off lane (`make top-gds`,
+stages recorded under 4f1fa3a with the scripts of df292c1; the final
+stage's own extracted timing, `runs/rre_top_backend.rst`, section Rebuild
+on the signed-off lane), whose sign-off run had not ended when this was
+written. The top's clock slew, IR, flat, outline and SLVT rows still come
+from its flow on c4f734d (before the RTL change F2), the project's own
+checks on those final databases and its `signoff run` on them. The bench, coverage and mutants
 figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
@@ -43,11 +46,11 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | SLVT share | at most 25% | lane 1.9%, top 4.3% | `make targets` on c4f734d's final databases of both levels |
 | Lane clock insertion at SS | 230 ps in the six-lane split | 299.3 ps, skew 108.6 ps with the memory clock pins (open) | `lane-final` |
 | Flat insertion and skew at SS | at most 595 ps, 100 ps | 697.5 ps, 130.2 ps (open) | `make flat-clock` on c4f734d's final databases of both levels |
-| Top setup at SS and hold at FF, extracted | not negative | setup -11.9 ps at 23 endpoints, hold -19.4 ps at 267 (open) | `signoff run` of the top on c4f734d |
-| Top slew at SS | at most 320 ps | 459.9 ps at 46 pins (open) | `signoff run` of the top on c4f734d |
-| Top clock slew at TT | at most 60 ps | 223.2 ps at 2,277 of 15,953 register clock pins (open) | `signoff run` of the top on c4f734d |
+| Top setup at SS and hold at FF, extracted | not negative | setup -71.5 ps (TNS -3.0 ns), hold -6.1 ps (open) | `top-final` of the rebuild |
+| Top slew at SS | at most 320 ps | 380.6 ps at 3 pins (open) | `top-final` of the rebuild |
+| Top clock slew at TT | at most 60 ps | 223.2 ps at 2,277 of 15,953 register clock pins on c4f734d (open; the rebuild's repair buffered every gate copy, not yet measured) | `signoff run` of the top on c4f734d |
 | Top static IR at workload power | 2.0% share | 2.51% VDD and VSS (open) | `signoff run` of the top on c4f734d |
-| Top detailed route | clean | 44 violations on M3, signal to supply (open) | `top-route`, sign-off `routing` |
+| Top detailed route | clean | 57 violations after the repair's route (open) | `top-eco` of the rebuild, sign-off `routing` on c4f734d: 44 on M3 |
 | Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -66.2 ps, hold -9.6 ps (open) | `make flat-timing` on c4f734d's final databases of both levels |
 | Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on c4f734d's final top |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
@@ -60,13 +63,14 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | Lane cells after synthesis | about 22,000 | 22,840 | `lane-synth` |
 | Top cells after synthesis (buffers, ties, lanes aside) | 51,000 (1.5 x 34,000) | 45,263 | `top-synth` |
 
-`LANES` is 6. The routed lane holds 28,649 cells and the routed top of c4f734d 63,796
-(fill aside): 704 of them pad its register tree's early leaves and 2,284
-are delay cells of the hold mend.
+`LANES` is 6. The routed lane holds 28,649 cells and the rebuilt routed top 66,416
+(fill aside): 633 of them pad its register tree's early leaves, 2,085 are
+delay cells of the hold mend and 1,094 buffer its clock gates.
 
 ![Routed top](runs/rre_top_route.png)
 
-The picture is the routed top (`make runs/rre_top_route.png` on c4f734d):
+The picture is the routed top (the command of `make runs/rre_top_route.png`
+on the rebuild's final top):
 six lane partitions in three columns of two, the hub's logic in the
 channel between the middle and east columns, the spine along the middle
 row, and the ports on the west edge and at the ends of the hub's channel.
@@ -93,23 +97,24 @@ Open:
 - Lane: the clock insertion of 299.3 ps at SS (`lane-final`) is over the
   230 ps of the six-lane split; the flat insertion and skew stand open
   below.
-- Top, rebuilt with F2 on the rebuilt lane (`runs/rre_top_backend.rst`,
-  section Rebuild with F2): setup at the hold mend -35.8 ps at SS (was
-  -65.7 ps on c4f734d) and hold -43.2 ps at FF, detailed route to
-  iteration 6 with 34 violations left (db5a2cc, 3,943 s). Its first route
-  stopped in a stubborn-tiles iteration at 45 GB, so the route now ends
-  after iteration 6. The routed-database repair (`make top-eco`, which
-  `top-final` now reads) has not run on this database.
-- The final stage ran on that routed database in a side folder (the
-  repair not run), and a sign-off run of some checks followed there (not
-  recorded): `rtl` now passes all six items (F2 closes its registers
-  item), `equiv`, `structure`, `placement`, `parasitics` and `corners`
-  pass; `slack` misses setup by 24.1 ps at SS (52 endpoints) and hold by
-  42.3 ps at FF (198), 54.7 ps at SS and 45.4 ps at TT, all on channel
-  inputs to the hub's channel buffers; `electrical` finds 78 slew misses at
-  SS (457 ps at worst). `clocks`, `sdc`, `constrained` and `exceptions` had
-  not ended when these records were written, and `drc`, `lvs`, `routing`,
-  `ir` and the function checks on the netlist were not run there.
+- Top, rebuilt on the signed-off lane to GDS with `make top-gds`
+  (`runs/rre_top_backend.rst`, section Rebuild on the signed-off lane):
+  setup -31.3 ps at SS and hold -46.3 ps at FF at the hold mend; the first
+  detailed route now ends after iteration 1 (df292c1), since the
+  routed-database repair routes every signal net again. The repair ran to
+  its end for the first time: it buffered all 344 clock gate copies (1,094
+  buffers), fixed 284 slew misses and took hold at FF from -54.4 ps to
+  -3.8 ps on its estimates; its route left 57 violations. The final
+  stage reads setup -71.5 ps at SS (TNS -3.0 ns) and hold -6.1 ps at FF,
+  all on channel inputs, and 3 slew misses at SS (380.6 ps). The setup
+  loss comes from the repair's ten delay cells on the port side of the
+  channel inputs, which it judged on wire load models (EST-0027) and which
+  drive the long wires to the hub once routed (130 to 142 ps each).
+- The recorded sign-off run of this top (`signoff run --record -j 12`)
+  started when its GDS stood and had not ended when this README was
+  written; its lines so far pass `lock`, `size`, `design`, `structure`,
+  `equiv`, `bench`, `coverage`, `rtl`, `gatesim` and `placement`. The
+  rows in `signoff/pending` for the top still carry c4f734d's figures.
 - Top sign-off on c4f734d's final databases (before F2;
   `runs/rre_top_signoff_c4f734d.txt`): `signoff run --record -j 10` ran to
   its end (8,683 s) and is recorded in `runs/signoff.csv`. Verdict SIGNOFF
@@ -119,15 +124,11 @@ Open:
   `routing` (the router's 44 signal-to-supply markers on M3) missed, and
   `levels` failed on the lane's stale run. Its `rtl` registers item (11 next
   states reading registers that synthesis removed as constants) led to F2.
-- The routed-database repair `make top-eco` ran once on c4f734d's routed
-  database (200 slow clock gates buffered, 86 slew misses fixed, setup
-  +6.0 ps and hold -1.8 ps on the resizer's estimates) and was stopped in
-  its route's eighth iteration by a memory guard. Its route now ends after
-  iteration 6, its clock gate bound is 60 ps at SS and its slew margin 25%
-  (bbd97a0); it has no final database or sign-off run yet.
-- A trial tree with the clock gates split to 16 registers within 30 um
-  left setup 52 ps worse at the hold mend (-117.7 ps) and was not kept
-  (`runs/rre_top_backend.rst`).
+- Trial trees not kept (`runs/rre_top_backend.rst`): clock gates split to
+  16 registers within 30 um left setup 52 ps worse at the hold mend
+  (-117.7 ps); buffers below every gate copy at the tree stage left setup
+  20 ps worse after the tree's repair (-44.7 ps) and a global-route repair
+  that had not ended after 28 minutes.
 - The top outline is 1.78:1 against 2.2:1, since six lanes fill three lane
   columns (`signoff/pending`).
 - Flat targets on both final databases: insertion 697.5 ps and skew
@@ -144,17 +145,17 @@ Open:
   now fails on a routed database that shows no stitched chain
   (`targets-chain-fault`, the lane's final database with its scan inputs
   cut, fails it as it should).
-- The top's `levels` check needs a lane run that says PASS; the lane's
-  recorded run is OPEN.
 - `make signoff` from a clean checkout has not run to its end: this
-  rebuild ran its stages one target at a time (the lane to GDS and its
-  sign-off, the top to detailed routing), and a whole run takes longer
-  than one working period of the machine (about 1.5 hours for the lane,
-  3.5 for the top to GDS with its repair, and 2.5 for the top's sign-off).
-  `make signoff` now starts the lane's sign-off beside the top's flow.
-  `make handoff` ran on c4f734d's final databases. The project's own
-  checks (`scan-shift`, `four-state`, `flat-timing`, `flat-clock`,
-  `ir-maps`, `targets`) have not been run on the rebuilt databases.
+  rebuild ran its stages one target at a time (the lane's repair to GDS
+  and its sign-off, then `make top-gds` from the floorplan), and a whole
+  run takes longer than one working period of the machine (about 1.5
+  hours for the lane from synthesis, 2 hours 45 minutes for the top from
+  its floorplan to GDS, and 2.5 for the top's sign-off). `make signoff`
+  starts the lane's sign-off beside the top's flow. `make handoff` ran on
+  c4f734d's final databases. Of the project's own checks, only the lane's
+  part of `scan-shift` has run on the rebuilt databases (8 of 8 chains
+  pass on the final lane); the top's part of `scan-shift`, `four-state`,
+  `flat-timing`, `flat-clock`, `ir-maps` and `targets` have not.
 - The bench now catches three former lane survivors. The `config` run
   times each BIST against its 2,560 cycles (BIST element check), a packet
   may take at most two cycles of `tready` a beat (bank conflict), and the
@@ -179,7 +180,7 @@ Open:
 - The rebuilt-data ports' `tlast` and `tuser` come from an unreset buffer
   and are left out of the four-state check. `test_mode` is an unread input
   of the lane.
-- The top's register tree holds 704 pad buffers for its balance, a clock
+- The top's register tree holds 633 leaf pads for its balance, a clock
   power cost that has not been measured.
 
 ## Building
