@@ -43,21 +43,21 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% VDD, 0.27% VSS | `signoff run` of the lane |
 | Lane DRC, LVS, routing, equivalence, gate-level bench | clean | pass | `signoff run` of the lane |
 | Lane outline and utilization | near square, 53% | 157.8 x 152.8 um die, 55.9% of the core (fill aside) | `lane-final`, `signoff run` of the lane |
-| SLVT share | at most 25% | lane 1.9%, top 4.3% | `make targets` on c4f734d's final databases of both levels |
+| SLVT share | at most 25% | lane 1.9%, top 5.4% | `make targets` on the final databases of the lane of f250288 and the rebuilt top |
 | Lane clock insertion at SS | 230 ps in the six-lane split | 299.3 ps, skew 108.6 ps with the memory clock pins (open) | `lane-final` |
-| Flat insertion and skew at SS | at most 595 ps, 100 ps | 697.5 ps, 130.2 ps (open) | `make flat-clock` on c4f734d's final databases of both levels |
+| Flat insertion and skew at SS | at most 595 ps, 100 ps | 696.9 ps, 128.0 ps (open) | `make flat-clock` on the final databases of the lane of f250288 and the rebuilt top |
 | Top setup at SS and hold at FF, extracted | not negative | setup -71.5 ps (TNS -3.0 ns), hold -6.1 ps (open) | `top-final` of the rebuild |
 | Top slew at SS | at most 320 ps | 380.6 ps at 3 pins (open) | `top-final` of the rebuild |
 | Top clock slew at TT | at most 60 ps | 223.2 ps at 2,277 of 15,953 register clock pins on c4f734d (open; the rebuild's repair buffered every gate copy, not yet measured) | `signoff run` of the top on c4f734d |
 | Top static IR at workload power | 2.0% share | 2.51% VDD and VSS (open) | `signoff run` of the top on c4f734d |
 | Top detailed route | clean | 57 violations after the repair's route (open) | `top-eco` of the rebuild, sign-off `routing` on c4f734d: 44 on M3 |
-| Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -66.2 ps, hold -9.6 ps (open) | `make flat-timing` on c4f734d's final databases of both levels |
-| Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on c4f734d's final top |
+| Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -112.4 ps (at `lanes[1].lane`'s own endpoints), hold -2.8 ps in func, -0.4 ps in shift (open) | `make flat-timing` on the final lane of f250288 and the rebuilt top |
+| Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the rebuilt final top |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
 | Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 2.33% VDD, 2.30% VSS | `make ir-maps` on c4f734d's final databases of both levels |
 | Scan chains | at most 1,000 flops | lane 8 of 668, top 32 of 498 or 499 | `lane-scan`, `top-scan` |
-| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on c4f734d's final top netlist with the final lane | `make scan-shift` |
-| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on c4f734d's final top netlist |
+| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the rebuilt final top netlist with the final lane | `make scan-shift` on the lane of f250288 and the rebuilt top |
+| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the rebuilt final top netlist with the final lane |
 | Memory BIST of every stripe buffer | passes in simulation | every lane passes, on the RTL and the final lane netlist | bench `config`, sign-off `gatesim` |
 | Line and branch coverage | 90% each | lane 99.6%, 98.4%; top 99.8%, 99.1% | `signoff --only coverage` |
 | Lane cells after synthesis | about 22,000 | 22,840 | `lane-synth` |
@@ -112,9 +112,14 @@ Open:
   drive the long wires to the hub once routed (130 to 142 ps each).
 - The recorded sign-off run of this top (`signoff run --record -j 12`)
   started when its GDS stood and had not ended when this README was
-  written; its lines so far pass `lock`, `size`, `design`, `structure`,
-  `equiv`, `bench`, `coverage`, `rtl`, `gatesim` and `placement`. The
-  rows in `signoff/pending` for the top still carry c4f734d's figures.
+  written. Its lines so far: `lock`, `size`, `design`, `structure`,
+  `equiv` (6 of 6), `bench`, `coverage`, `rtl` (6 of 6), `gatesim`,
+  `placement`, `crossings`, `mutants`, `parasitics`, `corners` and `power`
+  pass; `slack` misses setup by 72.3 ps at SS (180 endpoints, `ch2_valid`
+  to `hub.channel[2].buffer.empty_reg`) and hold by 5.8 ps at FF (185, in
+  both modes, `ch4_data[52]` to the channel 4 buffer); `electrical` finds
+  3 slew misses at SS (380.6 ps) and 1 at TT. Both stand under their
+  pending rows, which still carry c4f734d's figures.
 - Top sign-off on c4f734d's final databases (before F2;
   `runs/rre_top_signoff_c4f734d.txt`): `signoff run --record -j 10` ran to
   its end (8,683 s) and is recorded in `runs/signoff.csv`. Verdict SIGNOFF
@@ -131,11 +136,15 @@ Open:
   that had not ended after 28 minutes.
 - The top outline is 1.78:1 against 2.2:1, since six lanes fill three lane
   columns (`signoff/pending`).
-- Flat targets on both final databases: insertion 697.5 ps and skew
-  130.2 ps against 595 ps and 100 ps (`make flat-clock`); flat setup
-  -66.2 ps at SS and hold -9.6 ps at FF (`make flat-timing`). The lane's
+- Flat targets: insertion 696.9 ps and skew 128.0 ps against 595 ps and
+  100 ps (`make flat-clock` on the rebuilt databases, from
+  `lanes[4].lane`'s earliest register at 568.9 ps to `lanes[3].lane`'s
+  latest at 696.9 ps); flat setup -66.2 ps at SS and hold -9.6 ps at FF
+  (`make flat-timing` on c4f734d's; -112.4 ps and -2.8 ps on the
+  rebuilt databases). The lane's
   own register spread (163 to 277 ps after its clock pin) and the top's
-  tree to the lane pins (391.0 ps at most) bound the clock figures.
+  tree to the lane pins (389.2 ps at most at SS in the rebuild's final
+  stage) bound the clock figures.
 - Own checks: `flat-clock-fault` fails on its bad input as it should.
   `flat-timing-fault` now judges its fault by the figure: the good inputs
   already miss setup at `lanes[0]` (-66.2 ps), and the fault moves that
@@ -152,10 +161,14 @@ Open:
   hours for the lane from synthesis, 2 hours 45 minutes for the top from
   its floorplan to GDS, and 2.5 for the top's sign-off). `make signoff`
   starts the lane's sign-off beside the top's flow. `make handoff` ran on
-  c4f734d's final databases. Of the project's own checks, only the lane's
-  part of `scan-shift` has run on the rebuilt databases (8 of 8 chains
-  pass on the final lane); the top's part of `scan-shift`, `four-state`,
-  `flat-timing`, `flat-clock`, `ir-maps` and `targets` have not.
+  c4f734d's final databases. Of the project's own checks, `scan-shift`
+  (8 of 8 lane chains, 80 of 80 top chains), `four-state` (pass),
+  `targets` (only the top outline misses) and `flat-clock` (696.9 ps and
+  128.0 ps, open) ran on the final lane of f250288 and the rebuilt top;
+  `flat-timing` misses (setup -112.4 ps at SS inside `lanes[1].lane`,
+  -17.1 to -54.9 ps inside three other lanes, hold -2.8 ps at FF; not yet
+  analysed, while the lane alone meets setup by 24.6 ps); `ir-maps` has
+  not run on them, and its row still gives c4f734d's figures.
 - The bench now catches three former lane survivors. The `config` run
   times each BIST against its 2,560 cycles (BIST element check), a packet
   may take at most two cycles of `tready` a beat (bank conflict), and the
