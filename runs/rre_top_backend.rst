@@ -841,7 +841,7 @@ path, ``ch2_valid`` to ``hub.channel[2].buffer.empty_reg``, passes
 ``entry[3].storage[142]`` passes ``hold49928`` at 141.7 ps for 8.6 fF and
 202 ps of slew. The resizer judged those cells without wires: it reported
 EST-0027 (no estimated parasitics, wire load models used) for the nets it
-made, since the session holds only the extracted SPEF. So setup fell from
+made, since the repair's OpenROAD run holds only the extracted SPEF. So setup fell from
 the repair's +5.7 ps to -71.5 ps once the route laid the wires. The next
 repair has to give its new nets estimated wires, or keep its delay cells
 beside their endpoints; neither is done yet.
