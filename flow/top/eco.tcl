@@ -102,8 +102,65 @@ repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_EC
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
   -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+set before_hold [placement]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+
+# The hold repair puts its delay cells beside the driver, and judges them
+# with the driver's extracted wire on the driver's side and none on the
+# cell's side, since the new net has no parasitics in this session
+# (EST-0027). Routed, on acf3945, the cell then drove the long wire: ten
+# HB2xp67 cells at the channel inputs took 116 to 130 ps each at SS, and
+# setup fell from +5.7 ps here to -71.5 ps in the final stage. So each new
+# cell moves to the middle of its loads, where the driver's wire then ends
+# at the cell and the cell's own net is short, as the repair counted. A
+# chain of new cells follows its last cell, one step a pass.
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    lappend hold_cells $inst
+  }
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  set moved 0
+  foreach inst $hold_cells {
+    set out ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set out [$iterm getNet]
+      }
+    }
+    if {$out eq ""} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    set x [expr {int([mean $xs] - [$master getWidth] / 2)}]
+    set y [expr {int([mean $ys] - [$master getHeight] / 2)}]
+    lassign [$inst getLocation] x0 y0
+    if {abs($x - $x0) + abs($y - $y0) > $dbu} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "eco: pass $pass moved $moved of [llength $hold_cells] hold repair cells to their loads"
+  if {$moved == 0} {
+    break
+  }
+}
 
 # Only new, moved and resized cells go back through legalization.
 set cells_after [placement]
@@ -173,7 +230,7 @@ set violations [detailed_route_num_drvs]
 write_db $::env(LEVEL_DIR)/5_2_eco.odb
 
 set figures [dict create drc $violations changed [llength $touched] nets $cleared \
-  slow_gates [dict size $slow_gates] gate_buffers $gate_buffers]
+  slow_gates [dict size $slow_gates] gate_buffers $gate_buffers hold_cells [llength $hold_cells]]
 dict for {key value} $before {
   dict set figures before_$key $value
 }
