@@ -115,12 +115,21 @@ repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env
 # cell moves to the middle of its loads, where the driver's wire then ends
 # at the cell and the cell's own net is short, as the repair counted. A
 # chain of new cells follows its last cell, one step a pass.
+# Only the repair's delay cells move: on the first try of this step, all
+# 643 cells new to the database at this point moved, 389 of them from their
+# places, though the repair reported 10 hold buffers; the names of the new
+# cells are counted by prefix in the log.
 set hold_cells {}
+set prefixes {}
 foreach inst [$block getInsts] {
   if {![dict exists $before_hold [$inst getName]]} {
-    lappend hold_cells $inst
+    dict incr prefixes "[regsub {[0-9_]+$} [$inst getName] {}] [[$inst getMaster] getName]"
+    if {[[$inst getMaster] getName] in $::env(HOLD_CELLS)} {
+      lappend hold_cells $inst
+    }
   }
 }
+puts "eco: cells new to the hold repair by name and cell: $prefixes"
 for {set pass 0} {$pass < 6} {incr pass} {
   set moved 0
   foreach inst $hold_cells {

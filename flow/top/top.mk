@@ -43,10 +43,12 @@ TOP_ECO_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT RCX_RULES T
   SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS HOLD_CELLS MAX_BUFFER_PERCENT TOP_ECO_SLEW_MARGIN \
   TOP_ECO_CLOCK_SLEW_PS TOP_ECO_GATE_SINKS TOP_ECO_GATE_SPAN TOP_ECO_GATE_BUFFER
 TOP_FINAL_VARS := LIBS_SS LIBS_FF MACRO_LIBS SCAN_ENABLE_PORT FILL_CELLS RCX_RULES
+TOP_TOUCH_VARS := LIBS_SS LIBS_FF MACRO_LIBS SCAN_ENABLE_PORT RCX_RULES SETUP_MARGIN_PS TOUCH_HOLD_MARGIN_PS \
+  TOP_TOUCH_SETUP_MARGIN_PS
 
 TOP_ENV := LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_VIEWS) SDC_FILES="$(TOP_SDC)" RRE_MODE=func
 
-.PHONY: top-floorplan top-place top-ir top-scan top-tree top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-floorplan top-place top-ir top-scan top-tree top-cts top-grt top-route top-eco top-touch top-final top-gds
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
@@ -57,6 +59,7 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_2_eco.odb
+top-touch: $(TOP_DIR)/5_3_touch.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 images: runs/$(TOP)_place.png runs/$(TOP)_route.png
@@ -198,6 +201,11 @@ export TOP_ECO_GATE_SINKS := 12
 export TOP_ECO_GATE_SPAN := 25
 export TOP_ECO_GATE_BUFFER := BUFx4f_ASAP7_75t_SL
 
+# The touch-up after the repair's route: the setup margin at SS in ps to
+# which it swaps cells faster (the hold margin at FF is the lane's
+# TOUCH_HOLD_MARGIN_PS, and a slower swap keeps SETUP_MARGIN_PS)
+export TOP_TOUCH_SETUP_MARGIN_PS := 2
+
 # The lane's routed GDS is merged into the top's. Set TOP_LANE_GDS empty to
 # stream the top with the lane cells left empty, for trials before the lane
 # is routed.
@@ -273,8 +281,21 @@ $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/stamps/eco
 	  $(TOP_ENV) openroad -no_splash -exit flow/lane/extract.tcl && \
 	  $(TOP_ENV) openroad -no_splash -exit flow/top/eco.tcl)
 
+# threshold-voltage touch-up for setup and hold on the repair's routed and
+# extracted wires
+$(TOP_DIR)/stamps/touch: $(TOP_DIR)/5_2_eco.odb FORCE
+	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
+	  flow/lane/extract.tcl flow/top/common.tcl flow/top/touch.tcl,$(call settings,$(TOP_TOUCH_VARS)))
+
+$(TOP_DIR)/5_3_touch.odb: $(TOP_DIR)/stamps/touch
+	$(call run_stage,$(TOP),touch,$(TOP_DIR)/reports/5_3_touch.json,\
+	  mkdir -p $(TOP_DIR)/objects && \
+	  EXTRACT_DB=$(TOP_DIR)/5_2_eco.odb EXTRACT_SPEF=$(TOP_DIR)/objects/5_2_eco.spef \
+	  $(TOP_ENV) openroad -no_splash -exit flow/lane/extract.tcl && \
+	  $(TOP_ENV) openroad -no_splash -exit flow/top/touch.tcl)
+
 # fill, extraction and timing at both corners
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_2_eco.odb FORCE
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_3_touch.odb FORCE
 	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
 	  flow/top/common.tcl flow/top/final.tcl flow/top/clock_report.tcl,$(call settings,$(TOP_FINAL_VARS)))
 
