@@ -169,3 +169,7 @@ bb67b16-dirty,rre_top,tree,pass,,,,,,,,,469
 4f1fa3a-dirty,rre_top,eco,pass,,,,,57,,,,4228
 4f1fa3a-dirty,rre_top,final,pass,-71.5,-2973.7,-6.1,,,11116.8,0.6521,66416,510
 4f1fa3a-dirty,rre_top,gds,pass,,,,,,,,,37
+4a22b0c,rre_top,eco,pass,,,,,38,,,,4484
+4a22b0c-dirty,rre_top,touch,pass,-1348.5,-8090.5,-3.1,,,11116.8,0.6521,66416,238
+4a22b0c-dirty,rre_top,final,pass,0.0,0.0,-3.1,,,11116.8,0.6521,66416,422
+4a22b0c-dirty,rre_top,gds,pass,,,,,,,,,34
