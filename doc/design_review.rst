@@ -74,9 +74,10 @@ case, its severity, the fix, and the run that covers it.
      - A clock gate closed at reset kept a register's old value.
      - medium
      - Every gate is enabled while its registers are in reset.
-     - ``make four-state``: every flop unknown at the start, all control
-       outputs known from the fourth edge after reset; ``make
-       four-state-fault`` fails without reset
+     - ``make four-state`` on the final top netlist with the final lane
+       netlist: every flop unknown at the start, all control outputs known
+       from the fourth edge after reset; ``make four-state-fault`` fails
+       without reset
    * - R10
      - The top was about twice its cell estimate, four chains could not
        hold its flops, and the spine was undersized.
@@ -92,10 +93,10 @@ case, its severity, the fix, and the run that covers it.
      - medium
      - 380 ps to any lane pin and 180 ps inside the lane, trunk tapped at
        the hub.
-     - ``make flat-clock``; the top's tree does not meet the split yet
-       (lane pins at 417 to 434 ps on the tree step's estimates; flat
-       insertion 962.4 ps and skew 157.1 ps on the global-route database of
-       722f750), see the README
+     - ``make flat-clock`` on the final databases of both levels; the
+       top's tree does not meet the split yet (lane pins at up to 389.6 ps
+       at SS, flat insertion 697.3 ps and skew 128.4 ps on the final lane
+       of f250288 and the final top of 3b9b78f), see the README
    * - R12
      - The top's 2.0% IR share did not hold with real bumps at 13 mA each.
      - medium
@@ -103,7 +104,10 @@ case, its severity, the fix, and the run that covers it.
        trial IR run at placement.
      - ``lane-ir`` (0.11% at 1.25 times) and ``top-ir`` (2.20% at 1.25
        times) at placement; ``make ir-maps`` for each of the six lane
-       placements on the placed top (worst 2.32% VDD, 2.29% VSS flat)
+       placements on the final lane of f250288 and the final top of
+       3b9b78f (worst 2.33% VDD, 2.29% VSS flat, against 3%); sign-off's
+       ``ir`` at workload power stands open (2.51% on c4f734d against the
+       top's 2.0% share)
    * - R13
      - ``req_ready`` depended on a 256-entry lookup of the request's tag.
      - medium

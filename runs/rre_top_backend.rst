@@ -850,16 +850,91 @@ The sign-off run on these databases (``signoff run --record -j 12``)
 started when the GDS stood, and had not ended when this record was
 written.
 
+Delay cells at their loads and a threshold-voltage touch-up
+------------------------------------------------------------
+
+The repair's hold step (``repair_timing -hold``) reports "Inserted 10 hold
+buffers", but the database gains 643 ``HB2xp67`` cells in that step (the
+first try of the move below counted every cell new to the step by name and
+cell: 643, all ``hold*`` and ``HB2xp67_ASAP7_75t_R``). So the setup loss of
+the rebuild came from 643 delay cells beside their drivers, not ten.
+
+Changes (1c0fba5, 4a22b0c):
+
+- ``flow/top/eco.tcl``: after the hold step, each new delay cell moves to
+  the middle of its loads (``getAvgXY`` of its output net's input pins),
+  in passes until none moves, so that a chain follows its last cell; the
+  legalization after it then places them. The driver's extracted wire then
+  ends at the cell, and the cell's own net is short, which is how the
+  resizer had judged them. On the rerun 389 moved in the first pass, 6 in
+  the second, none in the third. A first try moved every cell new to the
+  step without a check of its cell, and was stopped in its route; the
+  committed step moves only cells of ``HOLD_CELLS``.
+- ``flow/top/touch.tcl``, a new stage between the repair and the final
+  stage (``make top-touch``): on the repair's routed and extracted wires,
+  a greedy pass swaps cells on each setup path under 2 ps at SS one
+  threshold-voltage step faster, where the hold slack through the cell
+  stays at 2 ps or does not fall; then a pass swaps cells on each hold path
+  under 2 ps one step slower, where the setup slack through the cell stays
+  at 5 ps. Cells whose outputs a clock reaches are left alone. No cell is
+  added or moved, so the wires stay.
+
+Before it was committed, the touch-up ran once on the acf3945 final
+database (filled, with its SPEF) as a trial: setup from -71.5 ps to
++2.1 ps at SS (58 cells faster), hold from -6.1 ps to -1.0 ps at FF (261
+cells slower, 35 endpoints left). That trial's database was not used.
+
+The rerun from the repair on the route of acf3945 (stages recorded under
+4a22b0c and 3b9b78f in ``runs.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - acf3945
+     - 4a22b0c's flow
+   * - Repair's route
+     - 57 violations, 4,228 s
+     - 38 violations (28 metal spacing, 10 shorts of signal nets to VDD
+       or VSS on M3), 4,484 s
+   * - Repair's route, extracted (touch-up's first figures)
+     - not measured
+     - setup -70.8 ps (TNS -0.33 ns) at SS, hold -7.5 ps at FF
+   * - Touch-up
+     - not run
+     - 46 setup endpoints, 19 cells faster, none left; 350 hold
+       endpoints, 300 cells slower, 65 left under 2 ps
+   * - Final stage, extracted
+     - setup -71.5 ps (TNS -2.97 ns), hold -6.1 ps at FF
+     - setup +2.4 ps (TNS 0), hold -3.1 ps at FF, +10.3 ps at SS;
+       4 slew misses at SS (380.6 ps at ``place34630/A``); 66,416 cells,
+       SLVT 5.4%; lane pins at up to 389.6 ps, register skew 77.6 ps at SS
+
+The setup repair of the TNS (from -2.97 ns to -0.33 ns before the touch-up)
+is the move's; the worst path, ``ch2_valid`` to
+``hub.channel[2].buffer.empty_reg``, kept -70.8 ps through two delay cells
+in series, which the touch-up took to +8.8 ps by moving ``hold49776`` to
+LVT and then SLVT and ``hold41639`` to LVT.
+
+The touch-up's own last figures are wrong and are not used: in its OpenROAD run,
+after the hold pass, setup read -1,348.5 ps at SS and -1,057.8 ps at FF,
+while a new OpenROAD run of the same database and SPEF read +2.4 ps at SS,
+as the final stage did. The hold figure (-3.1 ps) agreed. Its swaps were
+judged on that run's incremental timing; why that run's setup
+figure went wrong after the hold pass (which also swapped registers to
+RVT) was not analysed, and its decisions in the hold pass may rest on
+wrong setup slacks. The final stage and sign-off judge the result.
+
 Not done
 --------
 
-- A recorded sign-off run of the top built on the signed-off lane, to its
-  end (started, not ended at the time of this record).
-- The routed-database repair's delay cells on estimated wires (see Rebuild
-  on the signed-off lane).
+- The hold misses left after the touch-up (-3.1 ps at FF, 65 endpoints
+  under its 2 ps margin) and the four slew misses at SS.
+- The touch-up's wrong setup figure in its own run (see Delay cells
+  at their loads).
 - The register tree's early leaves (``drain_credit[0]_reg`` clocked about
   120 ps before the mean at the mend) under the ``rbd1_tready`` paths.
-- The route's last violations (57 after the repair's route) and the 44
+- The route's last violations (38 after the repair's route) and the 44
   signal-to-supply violations on M3 of c4f734d at the via stacks' landing
   shapes. 27 of the 28 signal nets in them are nets of the scan enable's
   buffer tree that drive the SE pins of the hub's registers (the other is

@@ -22,13 +22,15 @@ routed-database repair of 06dbca5 and the threshold-voltage hold touch-up)
 and a full `signoff run --record` of that lane under bb67b16, SIGNOFF PASS
 (`runs/rre_lane_backend.rst`, section The committed flow to its end;
 `runs/rre_lane_signoff_bb67b16.txt`). The top's timing, slew and
-route rows come from its rebuild on the signed-off lane (`make top-gds`,
-stages recorded under 4f1fa3a with the scripts of df292c1; the final
-stage's own extracted timing, `runs/rre_top_backend.rst`, section Rebuild
-on the signed-off lane), whose sign-off run had not ended when this was
-written. The top's clock slew, IR, flat, outline and SLVT rows still come
-from its flow on c4f734d (before the RTL change F2), the project's own
-checks on those final databases and its `signoff run` on them. The bench, coverage and mutants
+route rows come from its rebuild on the signed-off lane, repaired again
+from its routed database with 4a22b0c's flow (delay cells at their loads,
+then the threshold-voltage touch-up; stages recorded under 4a22b0c and
+3b9b78f, the final stage's own extracted timing; `runs/rre_top_backend.rst`,
+sections Rebuild on the signed-off lane and Delay cells at their loads).
+The flat, IR-map, outline and SLVT rows come from the project's own checks
+on these final databases (the lane of f250288, the top of 3b9b78f). The
+top's clock slew and sign-off IR rows still come from its `signoff run` on
+c4f734d (before the RTL change F2). The bench, coverage and mutants
 figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
@@ -43,21 +45,21 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% VDD, 0.27% VSS | `signoff run` of the lane |
 | Lane DRC, LVS, routing, equivalence, gate-level bench | clean | pass | `signoff run` of the lane |
 | Lane outline and utilization | near square, 53% | 157.8 x 152.8 um die, 55.9% of the core (fill aside) | `lane-final`, `signoff run` of the lane |
-| SLVT share | at most 25% | lane 1.9%, top 5.4% | `make targets` on the final databases of the lane of f250288 and the rebuilt top |
+| SLVT share | at most 25% | lane 1.9%, top 5.4% | `make targets` on the final databases of the lane of f250288 and the top of 3b9b78f |
 | Lane clock insertion at SS | 230 ps in the six-lane split | 299.3 ps, skew 108.6 ps with the memory clock pins (open) | `lane-final` |
-| Flat insertion and skew at SS | at most 595 ps, 100 ps | 696.9 ps, 128.0 ps (open) | `make flat-clock` on the final databases of the lane of f250288 and the rebuilt top |
-| Top setup at SS and hold at FF, extracted | not negative | setup -71.5 ps (TNS -3.0 ns), hold -6.1 ps (open) | `top-final` of the rebuild |
-| Top slew at SS | at most 320 ps | 380.6 ps at 3 pins (open) | `top-final` of the rebuild |
+| Flat insertion and skew at SS | at most 595 ps, 100 ps | 697.3 ps, 128.4 ps (open) | `make flat-clock` on the final databases of the lane of f250288 and the top of 3b9b78f |
+| Top setup at SS and hold at FF, extracted | not negative | setup +2.4 ps, hold -3.1 ps (open) | `top-final` of 3b9b78f |
+| Top slew at SS | at most 320 ps | 380.6 ps at worst, 4 pins over (open) | `top-final` of 3b9b78f |
 | Top clock slew at TT | at most 60 ps | 223.2 ps at 2,277 of 15,953 register clock pins on c4f734d (open; the rebuild's repair buffered every gate copy, not yet measured) | `signoff run` of the top on c4f734d |
 | Top static IR at workload power | 2.0% share | 2.51% VDD and VSS (open) | `signoff run` of the top on c4f734d |
-| Top detailed route | clean | 57 violations after the repair's route (open) | `top-eco` of the rebuild, sign-off `routing` on c4f734d: 44 on M3 |
-| Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -112.4 ps (at `lanes[1].lane`'s own endpoints), hold -2.8 ps in func, -0.4 ps in shift (open) | `make flat-timing` on the final lane of f250288 and the rebuilt top |
-| Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the rebuilt final top |
+| Top detailed route | clean | 38 violations after the repair's route, 10 of them shorts to VDD or VSS on M3 (open) | `top-eco` of 4a22b0c |
+| Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -113.6 ps (at `lanes[1].lane`'s registers behind its input pins), hold -1.2 ps in func and shift (open) | `make flat-timing` on the final lane of f250288 and the top of 3b9b78f |
+| Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the final top of 3b9b78f |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
-| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 2.33% VDD, 2.30% VSS | `make ir-maps` on c4f734d's final databases of both levels |
+| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 2.33% VDD (`lanes[5]`), 2.29% VSS (`lanes[1]`) | `make ir-maps` on the final lane of f250288 and the top of 3b9b78f |
 | Scan chains | at most 1,000 flops | lane 8 of 668, top 32 of 498 or 499 | `lane-scan`, `top-scan` |
-| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the rebuilt final top netlist with the final lane | `make scan-shift` on the lane of f250288 and the rebuilt top |
-| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the rebuilt final top netlist with the final lane |
+| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the final top netlist with the final lane | `make scan-shift` on the lane of f250288 and the top of 3b9b78f |
+| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the final top netlist of 3b9b78f with the final lane |
 | Memory BIST of every stripe buffer | passes in simulation | every lane passes, on the RTL and the final lane netlist | bench `config`, sign-off `gatesim` |
 | Line and branch coverage | 90% each | lane 99.6%, 98.4%; top 99.8%, 99.1% | `signoff --only coverage` |
 | Lane cells after synthesis | about 22,000 | 22,840 | `lane-synth` |
@@ -65,12 +67,13 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 
 `LANES` is 6. The routed lane holds 28,649 cells and the rebuilt routed top 66,416
 (fill aside): 633 of them pad its register tree's early leaves, 2,085 are
-delay cells of the hold mend and 1,094 buffer its clock gates.
+delay cells of the hold mend, 643 delay cells of the routed-database
+repair, and 1,094 buffer its clock gates.
 
 ![Routed top](runs/rre_top_route.png)
 
 The picture is the routed top (the command of `make runs/rre_top_route.png`
-on the rebuild's final top):
+on the final top of 3b9b78f):
 six lane partitions in three columns of two, the hub's logic in the
 channel between the middle and east columns, the spine along the middle
 row, and the ports on the west edge and at the ends of the hub's channel.
@@ -97,29 +100,27 @@ Open:
 - Lane: the clock insertion of 299.3 ps at SS (`lane-final`) is over the
   230 ps of the six-lane split; the flat insertion and skew stand open
   below.
-- Top, rebuilt on the signed-off lane to GDS with `make top-gds`
-  (`runs/rre_top_backend.rst`, section Rebuild on the signed-off lane):
-  setup -31.3 ps at SS and hold -46.3 ps at FF at the hold mend; the first
-  detailed route now ends after iteration 1 (df292c1), since the
-  routed-database repair routes every signal net again. The repair ran to
-  its end for the first time: it buffered all 344 clock gate copies (1,094
-  buffers), fixed 284 slew misses and took hold at FF from -54.4 ps to
-  -3.8 ps on its estimates; its route left 57 violations. The final
-  stage reads setup -71.5 ps at SS (TNS -3.0 ns) and hold -6.1 ps at FF,
-  all on channel inputs, and 3 slew misses at SS (380.6 ps). The setup
-  loss comes from the repair's ten delay cells on the port side of the
-  channel inputs, which it judged on wire load models (EST-0027) and which
-  drive the long wires to the hub once routed (130 to 142 ps each).
-- The recorded sign-off run of this top (`signoff run --record -j 12`)
-  started when its GDS stood and had not ended when this README was
-  written. Its lines so far: `lock`, `size`, `design`, `structure`,
-  `equiv` (6 of 6), `bench`, `coverage`, `rtl` (6 of 6), `gatesim`,
-  `placement`, `crossings`, `mutants`, `parasitics`, `corners` and `power`
-  pass; `slack` misses setup by 72.3 ps at SS (180 endpoints, `ch2_valid`
-  to `hub.channel[2].buffer.empty_reg`) and hold by 5.8 ps at FF (185, in
-  both modes, `ch4_data[52]` to the channel 4 buffer); `electrical` finds
-  3 slew misses at SS (380.6 ps) and 1 at TT. Both stand under their
-  pending rows, which still carry c4f734d's figures.
+- Top, rebuilt on the signed-off lane to GDS (`runs/rre_top_backend.rst`,
+  sections Rebuild on the signed-off lane and Delay cells at their loads).
+  The routed-database repair's hold step adds 643 delay cells (its summary
+  says 10); on acf3945 they stood beside their drivers and drove the long
+  channel wires, and setup fell to -71.5 ps. With 4a22b0c's flow each moves
+  to the middle of its loads, and a new threshold-voltage touch-up follows
+  the repair's route (19 cells faster for setup, 300 slower for hold, no
+  new wires): the final stage of 3b9b78f reads setup +2.4 ps at SS, hold
+  -3.1 ps at FF and 4 slew misses at SS (380.6 ps), and the repair's route
+  left 38 violations (10 shorts of signal nets to VDD or VSS on M3). The
+  touch-up's own closing setup figure in its OpenROAD run (-1,348.5 ps) is
+  wrong, against +2.4 ps in a new run of the same database; why was not
+  analysed.
+- The recorded sign-off run of the final top of 3b9b78f (`signoff run
+  --record -j 14`) had not ended when this README was written. Its lines
+  so far: `lock`, `size`, `design`, `structure`, `equiv` (6 of 6), `bench`,
+  `coverage`, `gatesim`, `rtl` (6 of 6), `mutants`, `crossings`, `grid`,
+  `parasitics`, `corners`, `drc` and `macros` pass; `slack` passes setup in
+  both modes at every corner and misses hold by 3.2 ps at FF (19
+  endpoints, in both modes, `ch1_data[91]` to the channel 1 buffer);
+  `electrical` finds 4 slew misses at SS (380.6 ps) and 1 at TT.
 - Top sign-off on c4f734d's final databases (before F2;
   `runs/rre_top_signoff_c4f734d.txt`): `signoff run --record -j 10` ran to
   its end (8,683 s) and is recorded in `runs/signoff.csv`. Verdict SIGNOFF
@@ -136,15 +137,14 @@ Open:
   that had not ended after 28 minutes.
 - The top outline is 1.78:1 against 2.2:1, since six lanes fill three lane
   columns (`signoff/pending`).
-- Flat targets: insertion 696.9 ps and skew 128.0 ps against 595 ps and
-  100 ps (`make flat-clock` on the rebuilt databases, from
-  `lanes[4].lane`'s earliest register at 568.9 ps to `lanes[3].lane`'s
-  latest at 696.9 ps); flat setup -66.2 ps at SS and hold -9.6 ps at FF
-  (`make flat-timing` on c4f734d's; -112.4 ps and -2.8 ps on the
-  rebuilt databases). The lane's
-  own register spread (163 to 277 ps after its clock pin) and the top's
-  tree to the lane pins (389.2 ps at most at SS in the rebuild's final
-  stage) bound the clock figures.
+- Flat targets: insertion 697.3 ps and skew 128.4 ps against 595 ps and
+  100 ps (`make flat-clock` on the final lane of f250288 and the final top
+  of 3b9b78f, from `lanes[4].lane`'s earliest register at 568.9 ps to
+  `lanes[3].lane`'s latest at 697.3 ps); flat setup -113.6 ps at SS and
+  hold -1.2 ps at FF (`make flat-timing` on the same databases). The lane's
+  own register spread (108.6 ps of skew at SS) and the top's tree to the
+  lane pins (389.6 ps at most at SS in the final stage of 3b9b78f) bound
+  the clock figures.
 - Own checks: `flat-clock-fault` fails on its bad input as it should.
   `flat-timing-fault` now judges its fault by the figure: the good inputs
   already miss setup at `lanes[0]` (-66.2 ps), and the fault moves that
@@ -163,12 +163,18 @@ Open:
   starts the lane's sign-off beside the top's flow. `make handoff` ran on
   c4f734d's final databases. Of the project's own checks, `scan-shift`
   (8 of 8 lane chains, 80 of 80 top chains), `four-state` (pass),
-  `targets` (only the top outline misses) and `flat-clock` (696.9 ps and
-  128.0 ps, open) ran on the final lane of f250288 and the rebuilt top;
-  `flat-timing` misses (setup -112.4 ps at SS inside `lanes[1].lane`,
-  -17.1 to -54.9 ps inside three other lanes, hold -2.8 ps at FF; not yet
-  analysed, while the lane alone meets setup by 24.6 ps); `ir-maps` has
-  not run on them, and its row still gives c4f734d's figures.
+  `targets` (only the top outline misses), `flat-clock` (697.3 ps and
+  128.4 ps, open), `ir-maps` (pass: worst 2.33% VDD, 2.29% VSS flat) and
+  `flat-timing` (setup -113.6 ps at SS, hold -1.2 ps at FF, open) ran on
+  the final lane of f250288 and the final top of 3b9b78f. The flat setup
+  misses end at lane registers behind the lanes' input pins: the lane's
+  views give scalar setup constraints at the lane's own input slew (its
+  SDC's BUFx2 driving cell), while the top's long wires reach the pins
+  with slow edges (56 fF from `place33606` to `lanes[1].lane`'s
+  `beat_data[85]`, where the lane's first delay cell takes 361.1 ps flat).
+  Sign-off times the top with the views and does not see them; a slew
+  limit on the lane inputs at the top, or views written with
+  slew-dependent input constraints, would; neither is done.
 - The bench now catches three former lane survivors. The `config` run
   times each BIST against its 2,560 cycles (BIST element check), a packet
   may take at most two cycles of `tready` a beat (bank conflict), and the
