@@ -925,6 +925,13 @@ figure went wrong after the hold pass (which also swapped registers to
 RVT) was not analysed, and its decisions in the hold pass may rest on
 wrong setup slacks. The final stage and sign-off judge the result.
 
+The recorded sign-off run of these databases (``signoff run --record -j
+14``, 8,362 s; ``rre_top_signoff_3b9b78f.txt``) reads SIGNOFF OPEN with
+23 checks passing. Setup passes in both modes at every corner; hold misses
+by 3.2 ps at FF at 19 endpoints; clock slew at TT misses at 1 of 15,956
+register clock pins (137.3 ps), against 2,277 pins on c4f734d; slew,
+IR, the trace's 2 shorts and the route's 38 violations stay open.
+
 Not done
 --------
 

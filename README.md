@@ -29,8 +29,8 @@ then the threshold-voltage touch-up; stages recorded under 4a22b0c and
 sections Rebuild on the signed-off lane and Delay cells at their loads).
 The flat, IR-map, outline and SLVT rows come from the project's own checks
 on these final databases (the lane of f250288, the top of 3b9b78f). The
-top's clock slew and sign-off IR rows still come from its `signoff run` on
-c4f734d (before the RTL change F2). The bench, coverage and mutants
+top's clock slew and sign-off IR rows come from its recorded `signoff run`
+on the final databases of 3b9b78f (`runs/rre_top_signoff_3b9b78f.txt`). The bench, coverage and mutants
 figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
@@ -50,8 +50,8 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | Flat insertion and skew at SS | at most 595 ps, 100 ps | 697.3 ps, 128.4 ps (open) | `make flat-clock` on the final databases of the lane of f250288 and the top of 3b9b78f |
 | Top setup at SS and hold at FF, extracted | not negative | setup +2.4 ps, hold -3.1 ps (open) | `top-final` of 3b9b78f |
 | Top slew at SS | at most 320 ps | 380.6 ps at worst, 4 pins over (open) | `top-final` of 3b9b78f |
-| Top clock slew at TT | at most 60 ps | 223.2 ps at 2,277 of 15,953 register clock pins on c4f734d (open; the rebuild's repair buffered every gate copy, not yet measured) | `signoff run` of the top on c4f734d |
-| Top static IR at workload power | 2.0% share | 2.51% VDD and VSS (open) | `signoff run` of the top on c4f734d |
+| Top clock slew at TT | at most 60 ps | 137.3 ps at 1 of 15,956 register clock pins (open) | `signoff run` of the top of 3b9b78f |
+| Top static IR at workload power | 2.0% share | 2.51% VDD and VSS (open) | `signoff run` of the top of 3b9b78f |
 | Top detailed route | clean | 38 violations after the repair's route, 10 of them shorts to VDD or VSS on M3 (open) | `top-eco` of 4a22b0c |
 | Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -113.6 ps (at `lanes[1].lane`'s registers behind its input pins), hold -1.2 ps in func and shift (open) | `make flat-timing` on the final lane of f250288 and the top of 3b9b78f |
 | Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the final top of 3b9b78f |
@@ -113,15 +113,20 @@ Open:
   touch-up's own closing setup figure in its OpenROAD run (-1,348.5 ps) is
   wrong, against +2.4 ps in a new run of the same database; why was not
   analysed.
-- The recorded sign-off run of the final top of 3b9b78f (`signoff run
-  --record -j 14`) had not ended when this README was written. Its lines
-  so far: `lock`, `size`, `design`, `structure`, `equiv` (6 of 6), `bench`,
-  `coverage`, `gatesim`, `rtl` (6 of 6), `mutants`, `crossings`, `grid`,
-  `parasitics`, `corners`, `drc` and `macros` pass; `slack` passes setup in
-  both modes at every corner and misses hold by 3.2 ps at FF (19
-  endpoints, in both modes, `ch1_data[91]` to the channel 1 buffer);
-  `electrical` finds 4 slew misses at SS (380.6 ps) and 1 at TT.
-- Top sign-off on c4f734d's final databases (before F2;
+- Top sign-off on the final databases of 3b9b78f
+  (`runs/rre_top_signoff_3b9b78f.txt`): `signoff run --record -j 14` ran
+  to its end (8,362 s) and is recorded in `runs/signoff.csv`. Verdict
+  SIGNOFF OPEN, 23 checks passing, among them `equiv` and `rtl` (6 of 6
+  each), `gatesim`, `mutants`, `crossings`, `grid`, `drc`, `power`,
+  `placement`, `levels` and `goals`. Open, each under its pending row:
+  `slack` (setup passes in both modes; hold -3.2 ps at FF at 19 endpoints,
+  `ch1_data[91]` to the channel 1 buffer), `electrical` (4 slew misses at
+  SS, 380.6 ps at worst; 1 at TT), `clocks` (clock slew 137.3 ps at TT at 1
+  of 15,956 register clock pins, `hub.lane_ready[3]_reg/CLK`; 2,277 pins on
+  c4f734d), `ir` (2.51% VDD and VSS against the top's 2.0% share), `lvs`
+  (2 shorts in the trace) and `routing` (the repair's route's 28 spacing
+  and 10 short violations of signal nets to VDD or VSS on M3).
+- The earlier top sign-off on c4f734d's final databases (before F2;
   `runs/rre_top_signoff_c4f734d.txt`): `signoff run --record -j 10` ran to
   its end (8,683 s) and is recorded in `runs/signoff.csv`. Verdict SIGNOFF
   FAIL with 19 checks passing; `slack`, `electrical`, `clocks` (slew
