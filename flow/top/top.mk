@@ -45,10 +45,13 @@ TOP_ECO_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT RCX_RULES T
 TOP_FINAL_VARS := LIBS_SS LIBS_FF MACRO_LIBS SCAN_ENABLE_PORT FILL_CELLS RCX_RULES
 TOP_TOUCH_VARS := LIBS_SS LIBS_FF MACRO_LIBS SCAN_ENABLE_PORT RCX_RULES SETUP_MARGIN_PS TOUCH_HOLD_MARGIN_PS \
   TOP_TOUCH_SETUP_MARGIN_PS
+TOP_PATCH_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
+  TOP_MIN_CLOCK_LAYER TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS SETUP_MARGIN_PS TOUCH_HOLD_MARGIN_PS \
+  TOP_PATCH_CLOCK_SLEW_PS TOP_PATCH_CLOCK_BUFFER TOP_PATCH_SLEW_MARGIN TOP_PATCH_HOLD_CELLS TOP_PATCH_ROUTE_END_ITER
 
 TOP_ENV := LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_VIEWS) SDC_FILES="$(TOP_SDC)" RRE_MODE=func
 
-.PHONY: top-floorplan top-place top-ir top-scan top-tree top-cts top-grt top-route top-eco top-touch top-final top-gds
+.PHONY: top-floorplan top-place top-ir top-scan top-tree top-cts top-grt top-route top-eco top-touch top-patch top-final top-gds
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
@@ -60,6 +63,7 @@ top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_2_eco.odb
 top-touch: $(TOP_DIR)/5_3_touch.odb
+top-patch: $(TOP_DIR)/5_4_patch.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 images: runs/$(TOP)_place.png runs/$(TOP)_route.png
@@ -206,6 +210,19 @@ export TOP_ECO_GATE_BUFFER := BUFx4f_ASAP7_75t_SL
 # TOUCH_HOLD_MARGIN_PS, and a slower swap keeps SETUP_MARGIN_PS)
 export TOP_TOUCH_SETUP_MARGIN_PS := 2
 
+# The patch after the touch-up (flow/top/patch.tcl): a register clock pin
+# slower than this at SS in ps gets a buffer of this cell beside it (sign-off
+# judges 60 ps at TT; on 3b9b78f the one pin over it read 137.3 ps at TT and
+# 141.1 ps at SS, where the wire sets the edge); slew and capacitance are
+# repaired at this margin in percent on the extracted wires; hold misses get
+# delay cells, tried from the slowest threshold voltage to the fastest that
+# keeps setup; and the route ends after this iteration, as the repair's does.
+export TOP_PATCH_CLOCK_SLEW_PS := 100
+export TOP_PATCH_CLOCK_BUFFER := BUFx4f_ASAP7_75t_SL
+export TOP_PATCH_SLEW_MARGIN := 10
+export TOP_PATCH_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL
+export TOP_PATCH_ROUTE_END_ITER := 6
+
 # The lane's routed GDS is merged into the top's. Set TOP_LANE_GDS empty to
 # stream the top with the lane cells left empty, for trials before the lane
 # is routed.
@@ -294,8 +311,19 @@ $(TOP_DIR)/5_3_touch.odb: $(TOP_DIR)/stamps/touch
 	  $(TOP_ENV) openroad -no_splash -exit flow/lane/extract.tcl && \
 	  $(TOP_ENV) openroad -no_splash -exit flow/top/touch.tcl)
 
+# the last clock slew, slew and hold misses mended by a few cells, with a
+# new route of their nets and of the nets in the repair's route report
+$(TOP_DIR)/stamps/patch: $(TOP_DIR)/5_3_touch.odb FORCE
+	@$(call stamp,$@,$< $(TOP_DIR)/objects/5_2_eco.spef $(TOP_DIR)/reports/5_2_eco_drc.rpt $(LANE_VIEWS)/$(LANE)_SS.lib \
+	  $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl flow/top/common.tcl flow/top/patch.tcl,\
+	  $(call settings,$(TOP_PATCH_VARS)))
+
+$(TOP_DIR)/5_4_patch.odb: $(TOP_DIR)/stamps/patch
+	$(call run_stage,$(TOP),patch,$(TOP_DIR)/reports/5_4_patch.json,\
+	  $(TOP_ENV) openroad -no_splash -exit flow/top/patch.tcl)
+
 # fill, extraction and timing at both corners
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_3_touch.odb FORCE
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_4_patch.odb FORCE
 	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
 	  flow/top/common.tcl flow/top/final.tcl flow/top/clock_report.tcl,$(call settings,$(TOP_FINAL_VARS)))
 
