@@ -173,3 +173,4 @@ bb67b16-dirty,rre_top,tree,pass,,,,,,,,,469
 4a22b0c-dirty,rre_top,touch,pass,-1348.5,-8090.5,-3.1,,,11116.8,0.6521,66416,238
 4a22b0c-dirty,rre_top,final,pass,0.0,0.0,-3.1,,,11116.8,0.6521,66416,422
 4a22b0c-dirty,rre_top,gds,pass,,,,,,,,,34
+c9a7c34,rre_top,patch,fail,,,,,,,,,143

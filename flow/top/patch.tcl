@@ -145,8 +145,19 @@ dict for {net pins} $loads {
   insert_buffer -buffer_cell [lindex $::env(TOP_PATCH_HOLD_CELLS) 0] -net $net -load_pins $pins \
     -buffer_name $cell -net_name patch_hold_net_$hold_cells \
     -location [list [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}]]
-  # the slowest cell whose setup keeps the margin at every endpoint
-  set inst [$block findInst $cell]
+  # the slowest cell whose setup keeps the margin at every endpoint; the new
+  # cell is found as the driver of the first load, since insert_buffer may
+  # add a number to the name that it is given
+  set inst ""
+  foreach iterm [[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq "" || [[$inst getMaster] getName] ne [lindex $::env(TOP_PATCH_HOLD_CELLS) 0]} {
+    utl::error FLW 72 "no new delay cell drives [lindex $pins 0]"
+  }
+  set cell [$inst getName]
   set kept ""
   foreach master $::env(TOP_PATCH_HOLD_CELLS) {
     $inst swapMaster [[ord::get_db] findMaster $master]
