@@ -174,3 +174,4 @@ bb67b16-dirty,rre_top,tree,pass,,,,,,,,,469
 4a22b0c-dirty,rre_top,final,pass,0.0,0.0,-3.1,,,11116.8,0.6521,66416,422
 4a22b0c-dirty,rre_top,gds,pass,,,,,,,,,34
 c9a7c34,rre_top,patch,fail,,,,,,,,,143
+d01ba7c,rre_top,patch,fail,,,,,,,,,429

@@ -193,7 +193,16 @@ foreach inst [$block getInsts] {
     lappend touched $inst
   }
 }
+# New and changed cells keep a site clear on each side, so that none abuts a
+# cell whose pin access the router keeps from the repair's route (a first
+# run of this stage stopped with DRT-1231 at a register's scan enable pin).
+foreach inst $touched {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $touched {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -229,12 +238,55 @@ puts "patch: [llength $touched] cells changed, [dict size $reroute] nets routed 
 
 global_route -end_incremental -allow_congestion
 set_thread_count $::env(TOP_ROUTE_THREADS)
-detailed_route -output_drc $reports/5_4_patch_drc.rpt -save_guide_updates -verbose 1 \
-  -droute_end_iter $::env(TOP_PATCH_ROUTE_END_ITER)
+
+# The router can stop with DRT-1231, a pin without an access point, on a
+# routed database. Each such pin's neighbours within TOP_PATCH_ACCESS_REACH
+# um lose their signal wires too, and the route starts again, at most
+# TOP_PATCH_ACCESS_TRIES times; any other error stops the stage.
+proc clear_around {iterm reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  set r [expr {int($reach * $dbu)}]
+  set cleared {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $r || [$other xMin] > [$box xMax] + $r ||
+        [$other yMax] < [$box yMin] - $r || [$other yMin] > [$box yMax] + $r || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach it [$inst getITerms] {
+      set net [$it getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+  }
+  return $cleared
+}
+set access_tries 0
+while 1 {
+  set code [catch {tee -variable route_log [list detailed_route -output_drc $reports/5_4_patch_drc.rpt \
+    -save_guide_updates -verbose 1 -droute_end_iter $::env(TOP_PATCH_ROUTE_END_ITER)]} message]
+  if {$code == 0} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $route_log -> pin] || $access_tries >= $::env(TOP_PATCH_ACCESS_TRIES)} {
+    error $message
+  }
+  incr access_tries
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 73 "the router names pin $pin, which the database lacks"
+  }
+  set cleared [clear_around $iterm $::env(TOP_PATCH_ACCESS_REACH)]
+  puts "patch: route try $access_tries stopped at $pin without an access point; [llength $cleared] nets around it lose their wires: $cleared"
+}
 set violations [detailed_route_num_drvs]
 write_db $::env(LEVEL_DIR)/5_4_patch.odb
 
-set figures [dict create drc $violations changed [llength $touched] nets [dict size $reroute] \
+set figures [dict create drc $violations access_tries $access_tries changed [llength $touched] nets [dict size $reroute] \
   drc_nets [dict size $drc_nets] clock_buffers $clock_buffers hold_endpoints [llength $ends] \
   hold_cells $hold_cells hold_left [llength $hold_left]]
 dict for {key value} $before {
