@@ -20,7 +20,8 @@
 #     touch-up could gain nothing there (hold -3.1 ps, setup 53 to 70 ps);
 #   routing: every signal net named in the repair's route report is routed
 #     again from its guides (on 3b9b78f, 38 violations between signal nets
-#     and the supply via stacks on M3).
+#     and the supply via stacks on M3), and the cells with pins at its
+#     markers move out from under the supply straps (below).
 # The wires are those of the repair's route, since the touch-up swapped
 # cells of the same layout and pins only, so this stage reads the repair's
 # extraction.
@@ -55,10 +56,17 @@ set dbu [$block getDbUnitsPerMicron]
 # edit; a report without markers, or with an unparsed marker, stops the stage
 set drc_nets {}
 set markers 0
+set marker_boxes {}
+set marker_nets {}
 set report [open $reports/5_2_eco_drc.rpt]
 foreach line [split [read $report] \n] {
   if {[string match "*violation type*" $line]} {
     incr markers
+    set marker_nets {}
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    foreach name $marker_nets {
+      lappend marker_boxes [list $name $x0 $y0 $x1 $y1]
+    }
   } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
     set named 0
     foreach source $sources {
@@ -70,6 +78,7 @@ foreach line [split [read $report] \n] {
         }
         if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
           dict set drc_nets $name 1
+          lappend marker_nets $name
         }
       }
     }
@@ -80,6 +89,9 @@ foreach line [split [read $report] \n] {
 }
 close $report
 puts "patch: $markers markers in the repair's route report, [dict size $drc_nets] signal nets among them"
+if {[llength $marker_boxes] == 0 && $markers > 0} {
+  utl::error FLW 74 "no marker box read from the route report"
+}
 
 foreach {layer adjustment} $::env(TOP_ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -177,6 +189,63 @@ dict for {net pins} $loads {
     [tcl::mathfunc::min {*}$before_setup] $setup]
 }
 puts "patch: [llength $ends] hold endpoints under $hold_margin ps, $hold_cells delay cells, [llength $hold_left] endpoints left"
+
+# Cells under the supply via stacks: on 3b9b78f every marker of the repair's
+# route lay in the column of an M7 supply strap, whose stacks down to the
+# rails hold an M3 pad at every rail, between a signal's M3 and a register's
+# scan enable pin (an M2 bar of about 1 um) below the column. A first run of
+# this stage routed the marked nets again and left 7 of the 38 markers, each
+# at the same kind of pin. So each cell with a pin of a marked net within
+# TOP_PATCH_MARKER_REACH um of its marker, and under a supply strap's column,
+# moves along its row until that pin clears the column by
+# TOP_PATCH_STRAP_CLEARANCE um, to the nearer side; legalization follows.
+set m7 [[ord::get_db_tech] findLayer M7]
+set columns {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] == $m7 && [$wire getDY] > [$wire getDX]} {
+        lappend columns [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set columns [lsort -unique $columns]
+set reach [expr {round($::env(TOP_PATCH_MARKER_REACH) * $dbu)}]
+set clearance [expr {round($::env(TOP_PATCH_STRAP_CLEARANCE) * $dbu)}]
+set strap_moves {}
+foreach entry $marker_boxes {
+  lassign $entry name x0 y0 x1 y1
+  set mx0 [expr {round($x0 * $dbu)}]
+  set my0 [expr {round($y0 * $dbu)}]
+  set mx1 [expr {round($x1 * $dbu)}]
+  set my1 [expr {round($y1 * $dbu)}]
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $strap_moves [$inst getName]] || [$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box xMax] < $mx0 - $reach || [$box xMin] > $mx1 + $reach ||
+        [$box yMax] < $my0 - $reach || [$box yMin] > $my1 + $reach} {
+      continue
+    }
+    foreach column $columns {
+      lassign $column cx0 cx1
+      if {[$box xMax] <= $cx0 - $clearance || [$box xMin] >= $cx1 + $clearance} {
+        continue
+      }
+      set left [expr {($cx0 - $clearance) - [$box xMax]}]
+      set right [expr {($cx1 + $clearance) - [$box xMin]}]
+      set dx [expr {-$left < $right ? $left : $right}]
+      lassign [$inst getLocation] ix iy
+      $inst setLocation [expr {$ix + $dx}] $iy
+      dict set strap_moves [$inst getName] [format "%s/%s %.3f um" [$inst getName] [[$iterm getMTerm] getName] [expr {$dx / double($dbu)}]]
+      break
+    }
+  }
+}
+puts "patch: [dict size $strap_moves] cells moved out from under supply strap columns at the markers: [dict values $strap_moves]"
 
 # Only new, moved and resized cells go back through legalization.
 set cells_after [placement]
@@ -287,7 +356,7 @@ set violations [detailed_route_num_drvs]
 write_db $::env(LEVEL_DIR)/5_4_patch.odb
 
 set figures [dict create drc $violations access_tries $access_tries changed [llength $touched] nets [dict size $reroute] \
-  drc_nets [dict size $drc_nets] clock_buffers $clock_buffers hold_endpoints [llength $ends] \
+  drc_nets [dict size $drc_nets] strap_moves [dict size $strap_moves] clock_buffers $clock_buffers hold_endpoints [llength $ends] \
   hold_cells $hold_cells hold_left [llength $hold_left]]
 dict for {key value} $before {
   dict set figures before_$key $value

@@ -48,7 +48,7 @@ TOP_TOUCH_VARS := LIBS_SS LIBS_FF MACRO_LIBS SCAN_ENABLE_PORT RCX_RULES SETUP_MA
 TOP_PATCH_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER \
   TOP_MIN_CLOCK_LAYER TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS SETUP_MARGIN_PS TOUCH_HOLD_MARGIN_PS \
   TOP_PATCH_CLOCK_SLEW_PS TOP_PATCH_CLOCK_BUFFER TOP_PATCH_SLEW_MARGIN TOP_PATCH_HOLD_CELLS TOP_PATCH_ROUTE_END_ITER \
-  TOP_PATCH_ACCESS_TRIES TOP_PATCH_ACCESS_REACH
+  TOP_PATCH_ACCESS_TRIES TOP_PATCH_ACCESS_REACH TOP_PATCH_MARKER_REACH TOP_PATCH_STRAP_CLEARANCE
 
 TOP_ENV := LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_VIEWS) SDC_FILES="$(TOP_SDC)" RRE_MODE=func
 
@@ -227,6 +227,11 @@ export TOP_PATCH_ROUTE_END_ITER := 6
 # wires within this reach in um of the pin's cell cleared, this many times
 export TOP_PATCH_ACCESS_TRIES := 4
 export TOP_PATCH_ACCESS_REACH := 3
+# a cell with a pin of a marked net within this reach in um of the marker,
+# under an M7 supply strap's column, moves until the pin clears the column by
+# this much in um
+export TOP_PATCH_MARKER_REACH := 0.6
+export TOP_PATCH_STRAP_CLEARANCE := 0.1
 
 # The lane's routed GDS is merged into the top's. Set TOP_LANE_GDS empty to
 # stream the top with the lane cells left empty, for trials before the lane
