@@ -123,72 +123,94 @@ foreach entry $slow_clock_pins {
 # slew and capacitance on the extracted wires
 repair_design -slew_margin $::env(TOP_PATCH_SLEW_MARGIN) -cap_margin $::env(TOP_PATCH_SLEW_MARGIN)
 
-# hold: endpoints under the margin at FF, read before any property query
+# hold: endpoints under the margin at FF, read before any property query.
+# A net with a missing endpoint gets one delay cell, placed at the middle of
+# its loads. The cell takes every load of the net where setup at each keeps
+# TOP_PATCH_ALL_LOADS_SETUP_PS: on the first run of this stage the cell took
+# the missing loads alone, the driver then had fewer loads and was faster,
+# and a load left on it fell from over 2 ps to -9.5 ps at FF in the final
+# stage (hub.channel[4].buffer.entry[3].storage[13]_reg). Otherwise the cell
+# takes the missing loads alone. A second round takes the endpoints that the
+# first one left or made.
 set hold_margin $::env(TOUCH_HOLD_MARGIN_PS)
-set ends {}
-foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max $hold_margin] {
-  lappend ends [get_full_name [$end pin]]
-}
-set loads {}
-foreach name $ends {
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
-  if {$iterm eq "" || $iterm eq "NULL"} {
-    puts "patch: hold endpoint $name is not a cell pin, left"
-    continue
-  }
-  dict lappend loads [[$iterm getNet] getName] $name
-}
 unset_dont_use [get_lib_cells $::env(TOP_PATCH_HOLD_CELLS)]
 set hold_cells 0
-set hold_left {}
-dict for {net pins} $loads {
-  set xs {}
-  set ys {}
-  foreach name $pins {
-    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] ok x y
-    lappend xs $x
-    lappend ys $y
+set hold_endpoints 0
+proc hold_misses {margin} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    lappend ends [get_full_name [$end pin]]
   }
-  incr hold_cells
-  set cell patch_hold_$hold_cells
-  set before_hold [lmap name $pins {get_property [get_pins $name] slack_min}]
-  set before_setup [lmap name $pins {get_property [get_pins $name] slack_max}]
-  insert_buffer -buffer_cell [lindex $::env(TOP_PATCH_HOLD_CELLS) 0] -net $net -load_pins $pins \
-    -buffer_name $cell -net_name patch_hold_net_$hold_cells \
-    -location [list [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}]]
-  # the slowest cell whose setup keeps the margin at every endpoint; the new
-  # cell is found as the driver of the first load, since insert_buffer may
-  # add a number to the name that it is given
-  set inst ""
-  foreach iterm [[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-    }
-  }
-  if {$inst eq "" || [[$inst getMaster] getName] ne [lindex $::env(TOP_PATCH_HOLD_CELLS) 0]} {
-    utl::error FLW 72 "no new delay cell drives [lindex $pins 0]"
-  }
-  set cell [$inst getName]
-  set kept ""
-  foreach master $::env(TOP_PATCH_HOLD_CELLS) {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    set setup [tcl::mathfunc::min {*}[lmap name $pins {get_property [get_pins $name] slack_max}]]
-    if {$setup >= $::env(SETUP_MARGIN_PS)} {
-      set kept $master
-      break
-    }
-  }
-  set hold [tcl::mathfunc::min {*}[lmap name $pins {get_property [get_pins $name] slack_min}]]
-  set setup [tcl::mathfunc::min {*}[lmap name $pins {get_property [get_pins $name] slack_max}]]
-  if {$kept eq "" || $hold < $hold_margin} {
-    lappend hold_left {*}$pins
-  }
-  puts [format "patch: %s %s on %s for %d pins: hold %.1f to %.1f ps, setup %.1f to %.1f ps" $cell \
-    [[$inst getMaster] getName] $net [llength $pins] [tcl::mathfunc::min {*}$before_hold] $hold \
-    [tcl::mathfunc::min {*}$before_setup] $setup]
+  return $ends
 }
-puts "patch: [llength $ends] hold endpoints under $hold_margin ps, $hold_cells delay cells, [llength $hold_left] endpoints left"
+for {set round 1} {$round <= 2} {incr round} {
+  set ends [hold_misses $hold_margin]
+  if {$round == 1} {
+    set hold_endpoints [llength $ends]
+  }
+  set loads {}
+  foreach name $ends {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      puts "patch: hold endpoint $name is not a cell pin, left"
+      continue
+    }
+    dict lappend loads [[$iterm getNet] getName] $name
+  }
+  puts "patch: round $round, [llength $ends] hold endpoints under $hold_margin ps on [dict size $loads] nets"
+  dict for {net missing} $loads {
+    set all {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $missing 0]]]] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend all [get_full_name $pin]
+      }
+    }
+    set all_setup [tcl::mathfunc::min {*}[lmap name $all {get_property [get_pins $name] slack_max}]]
+    set pins [expr {$all_setup >= $::env(TOP_PATCH_ALL_LOADS_SETUP_PS) ? $all : $missing}]
+    set xs {}
+    set ys {}
+    foreach name $pins {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    incr hold_cells
+    set cell patch_hold_$hold_cells
+    set before_hold [lmap name $pins {get_property [get_pins $name] slack_min}]
+    set before_setup [lmap name $pins {get_property [get_pins $name] slack_max}]
+    insert_buffer -buffer_cell [lindex $::env(TOP_PATCH_HOLD_CELLS) 0] -net $net -load_pins $pins \
+      -buffer_name $cell -net_name patch_hold_net_$hold_cells \
+      -location [list [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}]]
+    # the slowest cell whose setup keeps the margin at every load; the new
+    # cell is found as the driver of the first load, since insert_buffer may
+    # add a number to the name that it is given
+    set inst ""
+    foreach iterm [[[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || [[$inst getMaster] getName] ne [lindex $::env(TOP_PATCH_HOLD_CELLS) 0]} {
+      utl::error FLW 72 "no new delay cell drives [lindex $pins 0]"
+    }
+    set cell [$inst getName]
+    foreach master $::env(TOP_PATCH_HOLD_CELLS) {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set setup [tcl::mathfunc::min {*}[lmap name $pins {get_property [get_pins $name] slack_max}]]
+      if {$setup >= $::env(SETUP_MARGIN_PS)} {
+        break
+      }
+    }
+    set hold [tcl::mathfunc::min {*}[lmap name $pins {get_property [get_pins $name] slack_min}]]
+    set setup [tcl::mathfunc::min {*}[lmap name $pins {get_property [get_pins $name] slack_max}]]
+    puts [format "patch: %s %s on %s for %d of %d loads: hold %.1f to %.1f ps, setup %.1f to %.1f ps" $cell \
+      [[$inst getMaster] getName] $net [llength $pins] [llength $all] [tcl::mathfunc::min {*}$before_hold] $hold \
+      [tcl::mathfunc::min {*}$before_setup] $setup]
+  }
+}
+set hold_left [hold_misses $hold_margin]
+puts "patch: $hold_endpoints hold endpoints under $hold_margin ps, $hold_cells delay cells, [llength $hold_left] endpoints left under the margin: $hold_left"
 
 # Cells under the supply via stacks: on 3b9b78f every marker of the repair's
 # route lay in the column of an M7 supply strap, whose stacks down to the
@@ -356,7 +378,7 @@ set violations [detailed_route_num_drvs]
 write_db $::env(LEVEL_DIR)/5_4_patch.odb
 
 set figures [dict create drc $violations access_tries $access_tries changed [llength $touched] nets [dict size $reroute] \
-  drc_nets [dict size $drc_nets] strap_moves [dict size $strap_moves] clock_buffers $clock_buffers hold_endpoints [llength $ends] \
+  drc_nets [dict size $drc_nets] strap_moves [dict size $strap_moves] clock_buffers $clock_buffers hold_endpoints $hold_endpoints \
   hold_cells $hold_cells hold_left [llength $hold_left]]
 dict for {key value} $before {
   dict set figures before_$key $value
