@@ -176,3 +176,8 @@ bb67b16-dirty,rre_top,tree,pass,,,,,,,,,469
 c9a7c34,rre_top,patch,fail,,,,,,,,,143
 d01ba7c,rre_top,patch,fail,,,,,,,,,429
 52781c1,rre_top,patch,pass,,,,,7,,,,3352
+2b46464,rre_top,final,pass,0.0,0.0,-9.5,,,11118.9,0.6521,66450,497
+2b46464-dirty,rre_top,gds,pass,,,,,,,,,47
+2b46464-dirty,rre_top,patch,pass,,,,,1,,,,3091
+2b46464-dirty,rre_top,final,pass,-3.4,-8.0,1.4,,,11118.9,0.6521,66450,532
+2b46464-dirty,rre_top,gds,pass,,,,,,,,,36

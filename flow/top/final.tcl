@@ -1,6 +1,6 @@
 source flow/top/common.tcl
 read_top_corners {SS FF}
-read_db $::env(LEVEL_DIR)/5_4_patch.odb
+read_db $::env(LEVEL_DIR)/5_5_retouch.odb
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 

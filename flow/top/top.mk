@@ -53,7 +53,7 @@ TOP_PATCH_VARS := LIBS_SS LIBS_FF MACRO_LIBS DONT_USE SCAN_ENABLE_PORT TOP_MIN_R
 
 TOP_ENV := LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) LANE_VIEWS=$(LANE_VIEWS) SDC_FILES="$(TOP_SDC)" RRE_MODE=func
 
-.PHONY: top-floorplan top-place top-ir top-scan top-tree top-cts top-grt top-route top-eco top-touch top-patch top-final top-gds
+.PHONY: top-floorplan top-place top-ir top-scan top-tree top-cts top-grt top-route top-eco top-touch top-patch top-retouch top-final top-gds
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
@@ -66,6 +66,7 @@ top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_2_eco.odb
 top-touch: $(TOP_DIR)/5_3_touch.odb
 top-patch: $(TOP_DIR)/5_4_patch.odb
+top-retouch: $(TOP_DIR)/5_5_retouch.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 images: runs/$(TOP)_place.png runs/$(TOP)_route.png
@@ -337,8 +338,28 @@ $(TOP_DIR)/5_4_patch.odb: $(TOP_DIR)/stamps/patch
 	$(call run_stage,$(TOP),patch,$(TOP_DIR)/reports/5_4_patch.json,\
 	  $(TOP_ENV) openroad -no_splash -exit flow/top/patch.tcl)
 
+# The touch-up again, on the patch's routed and extracted wires: the patch
+# judged its new nets without parasitics, and on its first full run one
+# delay cell that kept 5.9 ps of setup there left -3.4 ps in the final stage
+# (patch_hold_1250346 on the ch2_data[4] paths). The touch-up's script runs
+# unchanged in a folder of its own, where the patch's database stands under
+# the name that the script reads.
+RETOUCH_DIR := $(TOP_DIR)/retouch
+$(TOP_DIR)/stamps/retouch: $(TOP_DIR)/5_4_patch.odb FORCE
+	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
+	  flow/lane/extract.tcl flow/top/common.tcl flow/top/touch.tcl,$(call settings,$(TOP_TOUCH_VARS)))
+
+$(TOP_DIR)/5_5_retouch.odb: $(TOP_DIR)/stamps/retouch
+	$(call run_stage,$(TOP),retouch,$(RETOUCH_DIR)/reports/5_3_touch.json,\
+	  rm -rf $(RETOUCH_DIR) && mkdir -p $(RETOUCH_DIR)/objects $(RETOUCH_DIR)/reports && \
+	  ln -s ../5_4_patch.odb $(RETOUCH_DIR)/5_2_eco.odb && \
+	  EXTRACT_DB=$(TOP_DIR)/5_4_patch.odb EXTRACT_SPEF=$(RETOUCH_DIR)/objects/5_2_eco.spef \
+	  $(TOP_ENV) openroad -no_splash -exit flow/lane/extract.tcl && \
+	  $(TOP_ENV) LEVEL_DIR=$(RETOUCH_DIR) openroad -no_splash -exit flow/top/touch.tcl && \
+	  mv $(RETOUCH_DIR)/5_3_touch.odb $@ && cp $(RETOUCH_DIR)/reports/5_3_touch.json $(TOP_DIR)/reports/5_5_retouch.json)
+
 # fill, extraction and timing at both corners
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_4_patch.odb FORCE
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/5_5_retouch.odb FORCE
 	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
 	  flow/top/common.tcl flow/top/final.tcl flow/top/clock_report.tcl,$(call settings,$(TOP_FINAL_VARS)))
 
