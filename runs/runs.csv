@@ -181,3 +181,6 @@ d01ba7c,rre_top,patch,fail,,,,,,,,,429
 2b46464-dirty,rre_top,patch,pass,,,,,1,,,,3091
 2b46464-dirty,rre_top,final,pass,-3.4,-8.0,1.4,,,11118.9,0.6521,66450,532
 2b46464-dirty,rre_top,gds,pass,,,,,,,,,36
+9a8fb76,rre_top,retouch,pass,0.0,0.0,2.0,,,11118.9,0.6521,66450,121
+9a8fb76-dirty,rre_top,final,pass,0.0,0.0,2.0,,,11118.9,0.6521,66450,482
+9a8fb76-dirty,rre_top,gds,pass,,,,,,,,,38
