@@ -204,18 +204,26 @@ $(LANE_DIR)/6_final.gds: $(LANE_DIR)/stamps/gds
 	    -rd in_def=$(LANE_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py)
 
-# lane views for the top, one session a corner and two for each
+# lane views for the top: for each corner, the view's constraints in a session
+# of their own, then one view for each input transition in a session of its
+# own, merged into tables over the transition
+export VIEW_SLEWS_PS := 10 40 120 320
+
 $(LANE_DIR)/stamps/views_%: $(LANE_DIR)/6_final.odb FORCE
-	@$(call stamp,$@,$< $(LANE_DIR)/6_final.spef $(LANE_SDC) flow/lane/view_sdc.tcl flow/lane/timing_model.tcl flow/liberty.tcl,\
-	  $(call settings,LIBS_$* MACRO_LIBS CLOCK_PORT))
+	@$(call stamp,$@,$< $(LANE_DIR)/6_final.spef $(LANE_SDC) flow/lane/view_sdc.tcl flow/lane/timing_model.tcl \
+	  flow/lane/view_merge.py flow/liberty.tcl,$(call settings,LIBS_$* MACRO_LIBS CLOCK_PORT VIEW_SLEWS_PS))
 
 $(LANE_DIR)/views/$(LANE)_%.lib: $(LANE_DIR)/stamps/views_%
 	@mkdir -p $(@D)
 	$(call run_stage,$(LANE),views_$*,none,\
 	  LEVEL=$(LANE) LEVEL_DIR=$(LANE_DIR) SDC_FILES="$(LANE_SDC)" RRE_MODE=func CORNER=$* \
 	  openroad -no_splash -exit flow/lane/view_sdc.tcl && \
-	  LEVEL=$(LANE) LEVEL_DIR=$(LANE_DIR) CORNER=$* \
-	  openroad -no_splash -exit flow/lane/timing_model.tcl)
+	  for slew in $(VIEW_SLEWS_PS); do \
+	    LEVEL=$(LANE) LEVEL_DIR=$(LANE_DIR) CORNER=$* VIEW_SLEW_PS=$$$$slew \
+	    openroad -no_splash -exit flow/lane/timing_model.tcl || exit 1; \
+	  done && \
+	  python3 flow/lane/view_merge.py --clock $(CLOCK_PORT) --slews $(VIEW_SLEWS_PS) \
+	    --inputs $(foreach slew,$(VIEW_SLEWS_PS),$(LANE_DIR)/views/$(LANE)_$*_slew$(slew).lib) --output $@)
 
 $(LANE_DIR)/stamps/abstract: $(LANE_DIR)/6_final.odb FORCE
 	@$(call stamp,$@,$< flow/lane/abstract.tcl)
