@@ -219,7 +219,7 @@ $(LANE_DIR)/views/$(LANE)_%.lib: $(LANE_DIR)/stamps/views_%
 	  LEVEL=$(LANE) LEVEL_DIR=$(LANE_DIR) SDC_FILES="$(LANE_SDC)" RRE_MODE=func CORNER=$* \
 	  openroad -no_splash -exit flow/lane/view_sdc.tcl && \
 	  for slew in $(VIEW_SLEWS_PS); do \
-	    LEVEL=$(LANE) LEVEL_DIR=$(LANE_DIR) CORNER=$* VIEW_SLEW_PS=$$$$slew \
+	    LEVEL=$(LANE) LEVEL_DIR=$(LANE_DIR) CORNER=$* VIEW_SLEW_PS=$$slew \
 	    openroad -no_splash -exit flow/lane/timing_model.tcl || exit 1; \
 	  done && \
 	  python3 flow/lane/view_merge.py --clock $(CLOCK_PORT) --slews $(VIEW_SLEWS_PS) \

@@ -175,3 +175,4 @@ bb67b16-dirty,rre_top,tree,pass,,,,,,,,,469
 4a22b0c-dirty,rre_top,gds,pass,,,,,,,,,34
 c9a7c34,rre_top,patch,fail,,,,,,,,,143
 d01ba7c,rre_top,patch,fail,,,,,,,,,429
+5d8b09c,rre_lane,views_SS,fail,,,,,,,,,39
