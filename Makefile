@@ -206,12 +206,14 @@ $(LANE_DIR)/6_final.gds: $(LANE_DIR)/stamps/gds
 
 # lane views for the top: for each corner, the view's constraints in a session
 # of their own, then one view for each input transition in a session of its
-# own, merged into tables over the transition
-export VIEW_SLEWS_PS := 10 40 120 320
+# own, merged into tables over the transition, with a max_transition on
+# every data input that the top's slew repair then keeps
+export VIEW_SLEWS_PS := 10 40 80 160 320
+export VIEW_PIN_SLEW_PS := 80
 
 $(LANE_DIR)/stamps/views_%: $(LANE_DIR)/6_final.odb FORCE
 	@$(call stamp,$@,$< $(LANE_DIR)/6_final.spef $(LANE_SDC) flow/lane/view_sdc.tcl flow/lane/timing_model.tcl \
-	  flow/lane/view_merge.py flow/liberty.tcl,$(call settings,LIBS_$* MACRO_LIBS CLOCK_PORT VIEW_SLEWS_PS))
+	  flow/lane/view_merge.py flow/liberty.tcl,$(call settings,LIBS_$* MACRO_LIBS CLOCK_PORT VIEW_SLEWS_PS VIEW_PIN_SLEW_PS))
 
 $(LANE_DIR)/views/$(LANE)_%.lib: $(LANE_DIR)/stamps/views_%
 	@mkdir -p $(@D)
@@ -222,7 +224,7 @@ $(LANE_DIR)/views/$(LANE)_%.lib: $(LANE_DIR)/stamps/views_%
 	    LEVEL=$(LANE) LEVEL_DIR=$(LANE_DIR) CORNER=$* VIEW_SLEW_PS=$$slew \
 	    openroad -no_splash -exit flow/lane/timing_model.tcl || exit 1; \
 	  done && \
-	  python3 flow/lane/view_merge.py --clock $(CLOCK_PORT) --slews $(VIEW_SLEWS_PS) \
+	  python3 flow/lane/view_merge.py --clock $(CLOCK_PORT) --limit $(VIEW_PIN_SLEW_PS) --slews $(VIEW_SLEWS_PS) \
 	    --inputs $(foreach slew,$(VIEW_SLEWS_PS),$(LANE_DIR)/views/$(LANE)_$*_slew$(slew).lib) --output $@)
 
 $(LANE_DIR)/stamps/abstract: $(LANE_DIR)/6_final.odb FORCE

@@ -176,3 +176,10 @@ bb67b16-dirty,rre_top,tree,pass,,,,,,,,,469
 c9a7c34,rre_top,patch,fail,,,,,,,,,143
 d01ba7c,rre_top,patch,fail,,,,,,,,,429
 5d8b09c,rre_lane,views_SS,fail,,,,,,,,,39
+a5ce1f1,rre_lane,views_SS,pass,,,,,,,,,100
+a5ce1f1-dirty,rre_top,place,pass,-276.4,-6692.5,21.8,0.195,,10443.8,0.6479,69229,485
+a5ce1f1-dirty,rre_top,scan,pass,0.0,0.0,21.8,,,9960.5,0.6472,54324,78
+a5ce1f1-dirty,rre_lane,views_FF,pass,,,,,,,,,126
+a5ce1f1-dirty,rre_top,tree,pass,,,,,,,,,514
+a5ce1f1-dirty,rre_top,cts,pass,-65.7,-14610.3,-20.5,,,10849.6,0.651,63310,968
+a5ce1f1-dirty,rre_top,grt,fail,,,,,,,,,372

@@ -2,7 +2,7 @@
 """Merge the lane's views of one corner, each written with every data input
 at one transition, into one view whose setup and hold constraints are tables
 over the constrained pin's transition, and whose data inputs carry that
-transition's largest value as their max_transition.
+transition limit (--limit) as their max_transition.
 
 write_timing_model gives scalar constraints, taken at the input transition
 of the session that wrote them. At the top, a lane input pin reached by a
@@ -17,7 +17,7 @@ the tables.
 The views must agree line for line except in the values of setup and hold
 constraints; any other difference stops the merge.
 
-usage: view_merge.py --clock clk --slews 10 40 ... --inputs A.lib B.lib ... --output OUT.lib
+usage: view_merge.py --clock clk --limit 80 --slews 10 40 ... --inputs A.lib B.lib ... --output OUT.lib
 """
 import argparse
 import re
@@ -34,6 +34,7 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--clock", required=True)
+    parser.add_argument("--limit", type=float, required=True)
     parser.add_argument("--slews", type=float, nargs="+", required=True)
     parser.add_argument("--inputs", nargs="+", required=True)
     parser.add_argument("--output", required=True)
@@ -42,6 +43,8 @@ def main():
         fail("give one input view for each of at least two transitions")
     if sorted(args.slews) != args.slews or len(set(args.slews)) != len(args.slews):
         fail("the transitions must rise strictly")
+    if not args.slews[0] <= args.limit <= args.slews[-1]:
+        fail("the limit must lie within the transitions")
 
     texts = []
     for path in args.inputs:
@@ -79,7 +82,7 @@ def main():
             if (group and group[0] == "pin" and group[1] != args.clock
                     and re.match(r"^\s*direction\s*:\s*input\s*;", line)):
                 indent = re.match(r"^(\s*)", line).group(1)
-                out.append("%smax_transition : %.5f;" % (indent, args.slews[-1]))
+                out.append("%smax_transition : %.5f;" % (indent, args.limit))
                 limits += 1
             continue
         # a differing line must be the value of a scalar setup or hold constraint
@@ -103,7 +106,7 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("\n".join(out))
     print("view_merge: %d constraints made tables over %s ps, %d input pins limited to %.1f ps, written to %s"
-          % (tables, index, limits, args.slews[-1], args.output))
+          % (tables, index, limits, args.limit, args.output))
 
 
 if __name__ == "__main__":
