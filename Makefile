@@ -227,6 +227,20 @@ $(LANE_DIR)/views/$(LANE)_%.lib: $(LANE_DIR)/stamps/views_%
 	  python3 flow/lane/view_merge.py --clock $(CLOCK_PORT) --limit $(VIEW_PIN_SLEW_PS) --slews $(VIEW_SLEWS_PS) \
 	    --inputs $(foreach slew,$(VIEW_SLEWS_PS),$(LANE_DIR)/views/$(LANE)_$*_slew$(slew).lib) --output $@)
 
+# fault: the merge is given one view twice, as if written at two input
+# transitions, and must stop, since no constraint then depends on them
+.PHONY: view-merge-fault
+view-merge-fault: $(LANE_DIR)/views/$(LANE)_SS.lib
+	@mkdir -p build/checks/faults/view_merge
+	@python3 flow/lane/view_merge.py --clock $(CLOCK_PORT) --limit 40 --slews 10 40 \
+	  --inputs $(LANE_DIR)/views/$(LANE)_SS_slew10.lib $(LANE_DIR)/views/$(LANE)_SS_slew10.lib \
+	  --output build/checks/faults/view_merge/$(LANE)_SS.lib > build/checks/faults/view_merge/judge.log 2>&1 \
+	  || echo "check exit $$?" >> build/checks/faults/view_merge/judge.log
+	@cat build/checks/faults/view_merge/judge.log
+	@grep -q "^check exit [1-9]" build/checks/faults/view_merge/judge.log || { echo "$@: FAIL the merge passed on a bad input"; exit 1; }
+	@grep -q "no constraint differs" build/checks/faults/view_merge/judge.log || { echo "$@: FAIL the merge did not name the fault"; exit 1; }
+	@echo "$@: PASS the merge stopped on one view given twice"
+
 $(LANE_DIR)/stamps/abstract: $(LANE_DIR)/6_final.odb FORCE
 	@$(call stamp,$@,$< flow/lane/abstract.tcl)
 
