@@ -96,7 +96,7 @@ case, its severity, the fix, and the run that covers it.
      - ``make flat-clock`` on the final databases of both levels; the
        top's tree does not meet the split yet (lane pins at up to 389.6 ps
        at SS, flat insertion 697.3 ps and skew 128.4 ps on the final lane
-       of f250288 and the final top of 3b9b78f), see the README
+       of f250288 and the final top of 9a8fb76), see the README
    * - R12
      - The top's 2.0% IR share did not hold with real bumps at 13 mA each.
      - medium

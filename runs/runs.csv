@@ -184,3 +184,20 @@ d01ba7c,rre_top,patch,fail,,,,,,,,,429
 9a8fb76,rre_top,retouch,pass,0.0,0.0,2.0,,,11118.9,0.6521,66450,121
 9a8fb76-dirty,rre_top,final,pass,0.0,0.0,2.0,,,11118.9,0.6521,66450,482
 9a8fb76-dirty,rre_top,gds,pass,,,,,,,,,38
+5d8b09c,rre_lane,views_SS,fail,,,,,,,,,39
+a5ce1f1,rre_lane,views_SS,pass,,,,,,,,,100
+a5ce1f1-dirty,rre_top,place,pass,-276.4,-6692.5,21.8,0.195,,10443.8,0.6479,69229,485
+a5ce1f1-dirty,rre_top,scan,pass,0.0,0.0,21.8,,,9960.5,0.6472,54324,78
+a5ce1f1-dirty,rre_lane,views_FF,pass,,,,,,,,,126
+a5ce1f1-dirty,rre_top,tree,pass,,,,,,,,,514
+a5ce1f1-dirty,rre_top,cts,pass,-65.7,-14610.3,-20.5,,,10849.6,0.651,63310,968
+a5ce1f1-dirty,rre_top,grt,fail,,,,,,,,,372
+7438500,rre_lane,views_SS,pass,,,,,,,,,149
+7438500-dirty,rre_lane,views_TT,pass,,,,,,,,,131
+7438500-dirty,rre_lane,views_FF,pass,,,,,,,,,123
+eb2edfe-dirty,rre_top,place,pass,-295.5,-6889.0,22.3,0.193,,10531.3,0.6483,70244,316
+eb2edfe-dirty,rre_top,scan,pass,0.0,0.0,22.3,,,10061.4,0.6477,55403,60
+eb2edfe-dirty,rre_top,tree,pass,,,,,,,,,394
+eb2edfe-dirty,rre_top,cts,pass,-21.3,-747.1,-18.7,,,10868.7,0.651,63699,558
+eb2edfe-dirty,rre_top,grt,pass,-22.5,-131.7,-64.2,0,,10893.1,0.6511,63799,723
+eb2edfe-dirty,rre_top,mend,fail,,,,,,,,,489

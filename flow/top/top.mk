@@ -388,3 +388,8 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/gds
 	    -rd tech_file=$(TOP_DIR)/objects/klayout.lyt -rd layer_map= -rd seal_file= \
 	    -rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$(CELL_GDS) $(TOP_LANE_GDS)" -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# survey of the slews at the lanes' data input pins on the final top (no check)
+.PHONY: lane-pin-slews
+lane-pin-slews: $(TOP_DIR)/6_final.odb
+	$(TOP_ENV) openroad -no_splash -exit scripts/lane_pin_slews.tcl 2>&1 | grep -v "^\[INFO\|^\[WARNING\|fakeram"

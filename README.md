@@ -24,11 +24,14 @@ and a full `signoff run --record` of that lane under bb67b16, SIGNOFF PASS
 `runs/rre_lane_signoff_bb67b16.txt`). The top's timing, slew and
 route rows come from its rebuild on the signed-off lane, repaired again
 from its routed database with 4a22b0c's flow (delay cells at their loads,
-then the threshold-voltage touch-up; stages recorded under 4a22b0c and
-3b9b78f, the final stage's own extracted timing; `runs/rre_top_backend.rst`,
-sections Rebuild on the signed-off lane and Delay cells at their loads).
-The flat, IR-map, outline and SLVT rows come from the project's own checks
-on these final databases (the lane of f250288, the top of 3b9b78f). The
+then the threshold-voltage touch-up), then patched and touched up again
+with 9a8fb76's flow (stages recorded under 2b46464 and 9a8fb76, the final
+stage's own extracted timing; `runs/rre_top_backend.rst`, sections Rebuild
+on the signed-off lane, Delay cells at their loads, and A patch of the last
+misses).
+The flat, outline and SLVT rows come from the project's own checks
+on these final databases (the lane of f250288, the top of 9a8fb76), and
+the IR-map row from the same check on the top of 3b9b78f. The
 top's clock slew and sign-off IR rows come from its recorded `signoff run`
 on the final databases of 3b9b78f (`runs/rre_top_signoff_3b9b78f.txt`). The bench, coverage and mutants
 figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
@@ -45,35 +48,35 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% VDD, 0.27% VSS | `signoff run` of the lane |
 | Lane DRC, LVS, routing, equivalence, gate-level bench | clean | pass | `signoff run` of the lane |
 | Lane outline and utilization | near square, 53% | 157.8 x 152.8 um die, 55.9% of the core (fill aside) | `lane-final`, `signoff run` of the lane |
-| SLVT share | at most 25% | lane 1.9%, top 5.4% | `make targets` on the final databases of the lane of f250288 and the top of 3b9b78f |
+| SLVT share | at most 25% | lane 1.9%, top 5.4% | `make targets` on the final databases of the lane of f250288 and the top of 9a8fb76 |
 | Lane clock insertion at SS | 230 ps in the six-lane split | 299.3 ps, skew 108.6 ps with the memory clock pins (open) | `lane-final` |
-| Flat insertion and skew at SS | at most 595 ps, 100 ps | 697.3 ps, 128.4 ps (open) | `make flat-clock` on the final databases of the lane of f250288 and the top of 3b9b78f |
-| Top setup at SS and hold at FF, extracted | not negative | setup +2.4 ps, hold -3.1 ps (open) | `top-final` of 3b9b78f |
-| Top slew at SS | at most 320 ps | 380.6 ps at worst, 4 pins over (open) | `top-final` of 3b9b78f |
+| Flat insertion and skew at SS | at most 595 ps, 100 ps | 697.3 ps, 128.4 ps (open) | `make flat-clock` on the final databases of the lane of f250288 and the top of 9a8fb76 |
+| Top setup at SS and hold at FF, extracted | not negative | setup +2.5 ps, hold +2.0 ps | `top-final` of 9a8fb76 |
+| Top slew at SS | at most 320 ps | no pin over | `top-final` of 9a8fb76 |
 | Top clock slew at TT | at most 60 ps | 137.3 ps at 1 of 15,956 register clock pins (open) | `signoff run` of the top of 3b9b78f |
 | Top static IR at workload power | 2.0% share | 2.51% VDD and VSS (open) | `signoff run` of the top of 3b9b78f |
-| Top detailed route | clean | 38 violations after the repair's route, 10 of them shorts to VDD or VSS on M3 (open) | `top-eco` of 4a22b0c |
-| Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -113.6 ps (at `lanes[1].lane`'s registers behind its input pins), hold -1.2 ps in func and shift (open) | `make flat-timing` on the final lane of f250288 and the top of 3b9b78f |
-| Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the final top of 3b9b78f |
+| Top detailed route | clean | 1 violation (metal spacing of a scan enable net to VSS on M3) after the patch's route, from 38 after the repair's (open) | `top-patch` of 2b46464 |
+| Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -113.4 ps (at `lanes[1].lane`'s registers behind its input pins), hold -1.3 ps in func and shift (open) | `make flat-timing` on the final lane of f250288 and the top of 9a8fb76 |
+| Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the final top of 9a8fb76 |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
-| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 2.33% VDD (`lanes[5]`), 2.29% VSS (`lanes[1]`) | `make ir-maps` on the final lane of f250288 and the top of 3b9b78f |
+| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 2.33% VDD (`lanes[5]`), 2.29% VSS (`lanes[1]`) | `make ir-maps` on the final lane of f250288 and the top of 3b9b78f (not repeated on 9a8fb76: stopped to leave memory to sign-off) |
 | Scan chains | at most 1,000 flops | lane 8 of 668, top 32 of 498 or 499 | `lane-scan`, `top-scan` |
-| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the final top netlist with the final lane | `make scan-shift` on the lane of f250288 and the top of 3b9b78f |
-| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the final top netlist of 3b9b78f with the final lane |
+| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the final top netlist with the final lane | `make scan-shift` on the lane of f250288 and the top of 9a8fb76 |
+| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the final top netlist of 9a8fb76 with the final lane |
 | Memory BIST of every stripe buffer | passes in simulation | every lane passes, on the RTL and the final lane netlist | bench `config`, sign-off `gatesim` |
 | Line and branch coverage | 90% each | lane 99.6%, 98.4%; top 99.8%, 99.1% | `signoff --only coverage` |
 | Lane cells after synthesis | about 22,000 | 22,840 | `lane-synth` |
 | Top cells after synthesis (buffers, ties, lanes aside) | 51,000 (1.5 x 34,000) | 45,263 | `top-synth` |
 
-`LANES` is 6. The routed lane holds 28,649 cells and the rebuilt routed top 66,416
+`LANES` is 6. The routed lane holds 28,649 cells and the rebuilt routed top 66,450
 (fill aside): 633 of them pad its register tree's early leaves, 2,085 are
 delay cells of the hold mend, 643 delay cells of the routed-database
-repair, and 1,094 buffer its clock gates.
+repair, 28 delay cells of the patch, and 1,094 buffer its clock gates.
 
 ![Routed top](runs/rre_top_route.png)
 
 The picture is the routed top (the command of `make runs/rre_top_route.png`
-on the final top of 3b9b78f):
+on the final top of 9a8fb76):
 six lane partitions in three columns of two, the hub's logic in the
 channel between the middle and east columns, the spine along the middle
 row, and the ports on the west edge and at the ends of the hub's channel.
@@ -101,18 +104,24 @@ Open:
   230 ps of the six-lane split; the flat insertion and skew stand open
   below.
 - Top, rebuilt on the signed-off lane to GDS (`runs/rre_top_backend.rst`,
-  sections Rebuild on the signed-off lane and Delay cells at their loads).
-  The routed-database repair's hold step adds 643 delay cells (its summary
-  says 10); on acf3945 they stood beside their drivers and drove the long
-  channel wires, and setup fell to -71.5 ps. With 4a22b0c's flow each moves
-  to the middle of its loads, and a new threshold-voltage touch-up follows
-  the repair's route (19 cells faster for setup, 300 slower for hold, no
-  new wires): the final stage of 3b9b78f reads setup +2.4 ps at SS, hold
-  -3.1 ps at FF and 4 slew misses at SS (380.6 ps), and the repair's route
-  left 38 violations (10 shorts of signal nets to VDD or VSS on M3). The
-  touch-up's own closing setup figure in its OpenROAD run (-1,348.5 ps) is
-  wrong, against +2.4 ps in a new run of the same database; why was not
-  analysed.
+  sections Rebuild on the signed-off lane, Delay cells at their loads, and
+  A patch of the last misses). The routed-database repair's hold step adds
+  643 delay cells (its summary says 10); with 4a22b0c's flow each moves to
+  the middle of its loads, and a threshold-voltage touch-up follows the
+  repair's route. A patch stage then mends the last misses on the routed
+  database with a few cells and a route of only their nets and the nets at
+  the repair's route markers: a clock buffer at the one slow register clock
+  pin, slew repair (5 buffers, 2 resized), 28 delay cells for 76 hold
+  endpoints under 2 ps, and 109 cells moved out from under the M7 supply
+  straps at the markers, whose scan enable pins the router reached beside
+  the stacks' M3 pads. The touch-up then runs again on the patch's wires
+  (1 cell faster, 2 slower). The final stage of 9a8fb76 reads setup +2.5
+  ps at SS, hold +2.0 ps at FF and no slew miss, and the patch's route
+  left 1 violation (from 38): a scan enable net's M3 beside a VSS stack's
+  pad. The touch-up's own closing setup figure in its OpenROAD run of
+  3b9b78f (-1,348.5 ps) is wrong, against +2.4 ps in a new run of the same
+  database; why was not analysed. Its hold pass may have judged swaps on
+  that wrong setup figure.
 - Top sign-off on the final databases of 3b9b78f
   (`runs/rre_top_signoff_3b9b78f.txt`): `signoff run --record -j 14` ran
   to its end (8,362 s) and is recorded in `runs/signoff.csv`. Verdict
@@ -144,11 +153,11 @@ Open:
   columns (`signoff/pending`).
 - Flat targets: insertion 697.3 ps and skew 128.4 ps against 595 ps and
   100 ps (`make flat-clock` on the final lane of f250288 and the final top
-  of 3b9b78f, from `lanes[4].lane`'s earliest register at 568.9 ps to
-  `lanes[3].lane`'s latest at 697.3 ps); flat setup -113.6 ps at SS and
-  hold -1.2 ps at FF (`make flat-timing` on the same databases). The lane's
+  of 9a8fb76, from `lanes[4].lane`'s earliest register at 568.9 ps to
+  `lanes[3].lane`'s latest at 697.3 ps); flat setup -113.4 ps at SS and
+  hold -1.3 ps at FF (`make flat-timing` on the same databases). The lane's
   own register spread (108.6 ps of skew at SS) and the top's tree to the
-  lane pins (389.6 ps at most at SS in the final stage of 3b9b78f) bound
+  lane pins (389.6 ps at most at SS in the final stage of 9a8fb76) bound
   the clock figures.
 - Own checks: `flat-clock-fault` fails on its bad input as it should.
   `flat-timing-fault` now judges its fault by the figure: the good inputs
@@ -159,27 +168,37 @@ Open:
   now fails on a routed database that shows no stitched chain
   (`targets-chain-fault`, the lane's final database with its scan inputs
   cut, fails it as it should).
-- `make signoff` from a clean checkout has not run to its end: this
-  rebuild ran its stages one target at a time (the lane's repair to GDS
-  and its sign-off, then `make top-gds` from the floorplan), and a whole
-  run takes longer than one working period of the machine (about 1.5
-  hours for the lane from synthesis, 2 hours 45 minutes for the top from
-  its floorplan to GDS, and 2.5 for the top's sign-off). `make signoff`
-  starts the lane's sign-off beside the top's flow. `make handoff` ran on
-  c4f734d's final databases. Of the project's own checks, `scan-shift`
-  (8 of 8 lane chains, 80 of 80 top chains), `four-state` (pass),
-  `targets` (only the top outline misses), `flat-clock` (697.3 ps and
-  128.4 ps, open), `ir-maps` (pass: worst 2.33% VDD, 2.29% VSS flat) and
-  `flat-timing` (setup -113.6 ps at SS, hold -1.2 ps at FF, open) ran on
-  the final lane of f250288 and the final top of 3b9b78f. The flat setup
-  misses end at lane registers behind the lanes' input pins: the lane's
-  views give scalar setup constraints at the lane's own input slew (its
-  SDC's BUFx2 driving cell), while the top's long wires reach the pins
-  with slow edges (56 fF from `place33606` to `lanes[1].lane`'s
-  `beat_data[85]`, where the lane's first delay cell takes 361.1 ps flat).
-  Sign-off times the top with the views and does not see them; a slew
-  limit on the lane inputs at the top, or views written with
-  slew-dependent input constraints, would; neither is done.
+- `make signoff` from a clean checkout has not run to its end: the
+  rebuilds ran their stages one target at a time (the lane's repair to GDS
+  and its sign-off, then the top's stages), and a whole run takes longer
+  than one working period of the machine (about 1.5 hours for the lane
+  from synthesis, 3 hours 20 minutes for the top from its floorplan to GDS
+  with the repair and the patch, and 2.5 for the top's sign-off). `make
+  signoff` starts the lane's sign-off beside the top's flow. `make
+  handoff` ran on c4f734d's final databases. Of the project's own checks,
+  `scan-shift` (8 of 8 lane chains, 80 of 80 top chains), `four-state`
+  (pass), `targets` (only the top outline misses), `flat-clock` (697.3 ps
+  and 128.4 ps, open) and `flat-timing` (setup -113.4 ps at SS, hold -1.3
+  ps at FF, open) ran on the final lane of f250288 and the final top of
+  9a8fb76; `ir-maps` passed on the top of 3b9b78f (worst 2.33% VDD, 2.29%
+  VSS flat) and was stopped on 9a8fb76 to leave memory to the sign-off
+  run beside it.
+- Lane input edges (`runs/rre_top_backend.rst`, section Lane views as
+  tables over the input transition). The lane's views gave scalar setup
+  and hold constraints at the lane's own input slew and no
+  `max_transition`, so neither the top's repairs nor sign-off judged the
+  edges at the lane pins: on the final top of 9a8fb76 at SS, 717 of the
+  1,332 lane input pins see edges over 80 ps and 220 over 300 ps (`make
+  lane-pin-slews`, worst 814.6 ps at `lanes[0].lane`'s `beat_tag[6]`),
+  and the flat setup misses end behind such pins, where the lane's first
+  delay cell takes 361.1 ps flat. The committed views stage now writes
+  tables over the input transition (10 to 320 ps) and an 80 ps
+  `max_transition` on the data inputs. In a trial build from the top's
+  placement, the top came to its hold mend at setup -31.4 ps and hold
+  -59.0 ps, where the mend's gate (-50 ps) stopped it; the scalar views'
+  run had read -31.3 ps and -51.6 ps there. The top has not been rebuilt
+  on the new views, and its recorded databases and sign-off come from the
+  scalar views.
 - The bench now catches three former lane survivors. The `config` run
   times each BIST against its 2,560 cycles (BIST element check), a packet
   may take at most two cycles of `tready` a beat (bank conflict), and the
