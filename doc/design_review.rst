@@ -106,7 +106,7 @@ case, its severity, the fix, and the run that covers it.
        times) at placement; ``make ir-maps`` for each of the six lane
        placements on the final lane of f250288 and the final top of
        3b9b78f (worst 2.33% VDD, 2.29% VSS flat, against 3%); sign-off's
-       ``ir`` at workload power stands open (2.51% on c4f734d against the
+       ``ir`` at workload power stands open (2.51% on 9a8fb76 against the
        top's 2.0% share)
    * - R13
      - ``req_ready`` depended on a 256-entry lookup of the request's tag.

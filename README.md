@@ -33,7 +33,7 @@ The flat, outline and SLVT rows come from the project's own checks
 on these final databases (the lane of f250288, the top of 9a8fb76), and
 the IR-map row from the same check on the top of 3b9b78f. The
 top's clock slew and sign-off IR rows come from its recorded `signoff run`
-on the final databases of 3b9b78f (`runs/rre_top_signoff_3b9b78f.txt`). The bench, coverage and mutants
+on the final databases of 9a8fb76 (`runs/rre_top_signoff_9a8fb76.txt`). The bench, coverage and mutants
 figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
@@ -53,8 +53,8 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | Flat insertion and skew at SS | at most 595 ps, 100 ps | 697.3 ps, 128.4 ps (open) | `make flat-clock` on the final databases of the lane of f250288 and the top of 9a8fb76 |
 | Top setup at SS and hold at FF, extracted | not negative | setup +2.5 ps, hold +2.0 ps | `top-final` of 9a8fb76 |
 | Top slew at SS | at most 320 ps | no pin over | `top-final` of 9a8fb76 |
-| Top clock slew at TT | at most 60 ps | 137.3 ps at 1 of 15,956 register clock pins (open) | `signoff run` of the top of 3b9b78f |
-| Top static IR at workload power | 2.0% share | 2.51% VDD and VSS (open) | `signoff run` of the top of 3b9b78f |
+| Top clock slew at TT | at most 60 ps | within the limit at every register clock pin (sign-off's `clocks` check fails only on its stale pending row) | `signoff run` of the top of 9a8fb76 |
+| Top static IR at workload power | 2.0% share | 2.51% VDD and VSS (open) | `signoff run` of the top of 9a8fb76 |
 | Top detailed route | clean | 1 violation (metal spacing of a scan enable net to VSS on M3) after the patch's route, from 38 after the repair's (open) | `top-patch` of 2b46464 |
 | Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -113.4 ps (at `lanes[1].lane`'s registers behind its input pins), hold -1.3 ps in func and shift (open) | `make flat-timing` on the final lane of f250288 and the top of 9a8fb76 |
 | Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the final top of 9a8fb76 |
@@ -122,7 +122,26 @@ Open:
   3b9b78f (-1,348.5 ps) is wrong, against +2.4 ps in a new run of the same
   database; why was not analysed. Its hold pass may have judged swaps on
   that wrong setup figure.
-- Top sign-off on the final databases of 3b9b78f
+- Top sign-off on the final databases of 9a8fb76
+  (`runs/rre_top_signoff_9a8fb76.txt`): `signoff run --record -j 14`
+  started at 19:55 and had not ended when this state was written: its
+  `routing` check was still running after 2 hours 35 minutes, and
+  `levels` and `goals` had not reported, so the run has no verdict and
+  `runs/signoff.csv` still holds 3b9b78f's figures. Of the checks that
+  had ended, 21 pass, among them `equiv`, `rtl`, `gatesim`, `mutants`,
+  `crossings`, `grid`, `drc`, `power` and `placement`. Setup and hold
+  pass in both modes, slew passes, clock slew passes, and the trace finds
+  no short: `slack`, `electrical`, `clocks` and `lvs` fail only on their
+  pending rows, which these databases made stale ("nothing fails under
+  the pending row"). A second run of the command on the same databases
+  with those four rows taken out (`--only lvs,slack,electrical,clocks`,
+  not recorded) passed `lvs`, `slack` and `electrical`; it was stopped
+  before its `clocks` check ended, to leave the machine to the recorded
+  run. The four rows are now removed. `ir` stays open under its row
+  (2.51% on VDD and VSS against the top's 2.0% share, as on 3b9b78f);
+  the patch's route left 1 violation (metal spacing of a scan enable net
+  to VSS on M3), which stays under the `routing` row.
+- The earlier top sign-off on the final databases of 3b9b78f
   (`runs/rre_top_signoff_3b9b78f.txt`): `signoff run --record -j 14` ran
   to its end (8,362 s) and is recorded in `runs/signoff.csv`. Verdict
   SIGNOFF OPEN, 23 checks passing, among them `equiv` and `rtl` (6 of 6
