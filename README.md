@@ -125,7 +125,7 @@ Open:
 - Top sign-off on the final databases of 9a8fb76
   (`runs/rre_top_signoff_9a8fb76.txt`): `signoff run --record -j 14`
   started at 19:55 and had not ended when this state was written: its
-  `routing` check was still running after 2 hours 35 minutes, and
+  `routing` check was still running after 2 hours 25 minutes, and
   `levels` and `goals` had not reported, so the run has no verdict and
   `runs/signoff.csv` still holds 3b9b78f's figures. Of the checks that
   had ended, 21 pass, among them `equiv`, `rtl`, `gatesim`, `mutants`,
