@@ -29,11 +29,11 @@ with 9a8fb76's flow (stages recorded under 2b46464 and 9a8fb76, the final
 stage's own extracted timing; `runs/rre_top_backend.rst`, sections Rebuild
 on the signed-off lane, Delay cells at their loads, and A patch of the last
 misses).
-The flat, outline and SLVT rows come from the project's own checks
-on these final databases (the lane of f250288, the top of 9a8fb76), and
-the IR-map row from the same check on the top of 3b9b78f. The
-top's clock slew and sign-off IR rows come from its recorded `signoff run`
-on the final databases of 9a8fb76 (`runs/rre_top_signoff_9a8fb76.txt`). The bench, coverage and mutants
+The flat, outline, SLVT and IR-map rows come from the project's own
+checks on these final databases (the lane of f250288, the top of 9a8fb76).
+The top's clock slew and sign-off IR rows come from its recorded `signoff
+run` on the final databases of 9a8fb76, SIGNOFF OPEN with `routing` and
+`ir` open (`runs/rre_top_signoff_9a8fb76.txt`). The bench, coverage and mutants
 figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
@@ -51,15 +51,15 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | SLVT share | at most 25% | lane 1.9%, top 5.4% | `make targets` on the final databases of the lane of f250288 and the top of 9a8fb76 |
 | Lane clock insertion at SS | 230 ps in the six-lane split | 299.3 ps, skew 108.6 ps with the memory clock pins (open) | `lane-final` |
 | Flat insertion and skew at SS | at most 595 ps, 100 ps | 697.3 ps, 128.4 ps (open) | `make flat-clock` on the final databases of the lane of f250288 and the top of 9a8fb76 |
-| Top setup at SS and hold at FF, extracted | not negative | setup +2.5 ps, hold +2.0 ps | `top-final` of 9a8fb76 |
+| Top setup at SS and hold at FF, extracted | not negative | setup +2.5 ps, hold +2.0 ps (sign-off: +2.7 ps, +2.0 ps) | `top-final` of 9a8fb76, `signoff run` of the top of 9a8fb76 |
 | Top slew at SS | at most 320 ps | no pin over | `top-final` of 9a8fb76 |
-| Top clock slew at TT | at most 60 ps | within the limit at every register clock pin (sign-off's `clocks` check fails only on its stale pending row) | `signoff run` of the top of 9a8fb76 |
-| Top static IR at workload power | 2.0% share | 2.51% VDD and VSS (open) | `signoff run` of the top of 9a8fb76 |
-| Top detailed route | clean | 1 violation (metal spacing of a scan enable net to VSS on M3) after the patch's route, from 38 after the repair's (open) | `top-patch` of 2b46464 |
+| Top clock slew at TT | at most 60 ps | within the limit at every register clock pin (`clocks` passes) | `signoff run` of the top of 9a8fb76 |
+| Top static IR at workload power | 2.0% share | 2.51% VDD and VSS (open); with the lane-middle straps of cbf2334, 1.44% VDD and 1.47% VSS in the project's survey at placement (sign-off not run) | `signoff run` of the top of 9a8fb76; `make ir-layers` on the top placed by cbf2334 |
+| Top detailed route | clean | 1 violation (metal spacing of a scan enable net to VSS on M3) after the patch's route, from 38 after the repair's (open; sign-off's `routing` finds the same one) | `top-patch` of 2b46464, `signoff run` of the top of 9a8fb76 |
 | Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -113.4 ps (at `lanes[1].lane`'s registers behind its input pins), hold -1.3 ps in func and shift (open) | `make flat-timing` on the final lane of f250288 and the top of 9a8fb76 |
 | Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the final top of 9a8fb76 |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
-| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 2.33% VDD (`lanes[5]`), 2.29% VSS (`lanes[1]`) | `make ir-maps` on the final lane of f250288 and the top of 3b9b78f (not repeated on 9a8fb76: stopped to leave memory to sign-off) |
+| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 2.33% VDD (`lanes[5]`), 2.29% VSS (`lanes[1]`) | `make ir-maps` on the final lane of f250288 and the top of 9a8fb76 |
 | Scan chains | at most 1,000 flops | lane 8 of 668, top 32 of 498 or 499 | `lane-scan`, `top-scan` |
 | Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the final top netlist with the final lane | `make scan-shift` on the lane of f250288 and the top of 9a8fb76 |
 | No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the final top netlist of 9a8fb76 with the final lane |
@@ -123,24 +123,37 @@ Open:
   database; why was not analysed. Its hold pass may have judged swaps on
   that wrong setup figure.
 - Top sign-off on the final databases of 9a8fb76
-  (`runs/rre_top_signoff_9a8fb76.txt`): `signoff run --record -j 14`
-  started at 19:55 and had not ended when this state was written: its
-  `routing` check was still running after 2 hours 25 minutes, and
-  `levels` and `goals` had not reported, so the run has no verdict and
-  `runs/signoff.csv` still holds 3b9b78f's figures. Of the checks that
-  had ended, 21 pass, among them `equiv`, `rtl`, `gatesim`, `mutants`,
-  `crossings`, `grid`, `drc`, `power` and `placement`. Setup and hold
-  pass in both modes, slew passes, clock slew passes, and the trace finds
-  no short: `slack`, `electrical`, `clocks` and `lvs` fail only on their
-  pending rows, which these databases made stale ("nothing fails under
-  the pending row"). A second run of the command on the same databases
-  with those four rows taken out (`--only lvs,slack,electrical,clocks`,
-  not recorded) passed `lvs`, `slack` and `electrical`; it was stopped
-  before its `clocks` check ended, to leave the machine to the recorded
-  run. The four rows are now removed. `ir` stays open under its row
-  (2.51% on VDD and VSS against the top's 2.0% share, as on 3b9b78f);
-  the patch's route left 1 violation (metal spacing of a scan enable net
-  to VSS on M3), which stays under the `routing` row.
+  (`runs/rre_top_signoff_9a8fb76.txt`): `signoff run --record -j 12` ran
+  to its end (8,375 s) and is recorded in `runs/signoff.csv`. Verdict
+  SIGNOFF OPEN with 27 checks passing, among them `slack` (setup +2.7 ps,
+  hold +2.0 ps, both modes), `electrical`, `clocks`, `lvs`, `drc`,
+  `equiv`, `rtl`, `gatesim`, `mutants`, `crossings`, `grid`, `power`,
+  `levels` and `goals`. Open, each under its pending row: `ir` (2.51% on
+  VDD at `lanes[5].lane` and on VSS at `lanes[3].lane`, against the top's
+  2.0% share) and `routing` (1 violation, metal spacing of the scan enable
+  net `net38017` to VSS on M3 at 404.577, 117.744 um, the one that the
+  patch's route left). An earlier run on the same databases, started with
+  four stale pending rows, was stopped before its end.
+- Top drop (`runs/rre_top_backend.rst`, section Lane-middle straps for the
+  drop analysis). A survey of the solver run with each group of layers at
+  half its resistance (`make ir-layers`) put about 11 mV of the 16.2 mV
+  on VDD at `lanes[5]` along the lane's M6 straps, since the solver draws
+  each strap's current from its middle and the top's M7 straps of each net
+  cross them 10.8 um apart, up to 5.3 um from that middle. The top's grid
+  (cbf2334) now adds an M7 strap of each net down every lane's middle. At
+  the rebuilt top's placement the survey reads 1.44% VDD and 1.47% VSS
+  (2.31% VDD on the final top of 9a8fb76), and `top-ir` 1.39% and 1.59%
+  at 1.25 times. Sign-off has not run on a database with these straps.
+- Top rebuild on the table views and the lane-middle straps (cbf2334, a
+  build of its own): placement, tree and global route repeat the trial's
+  figures, and the hold mend ends at setup -31.4 ps and hold -59.0 ps,
+  within the gate to detailed routing, which now allows -65 ps (the
+  deepest hold miss that the routed-database repair has mended, -65.4 ps
+  at SS on 9a8fb76). The channel inputs behind that figure need about 63
+  ps of delay at FF, which four HB2xp67 cells would buy for about 265 ps
+  of setup at SS, against the 194.6 ps those paths have. Its detailed
+  route, repair, patch and final stages were still running when this
+  state was written; none of the figures above come from it.
 - The earlier top sign-off on the final databases of 3b9b78f
   (`runs/rre_top_signoff_3b9b78f.txt`): `signoff run --record -j 14` ran
   to its end (8,362 s) and is recorded in `runs/signoff.csv`. Verdict
@@ -198,10 +211,8 @@ Open:
   `scan-shift` (8 of 8 lane chains, 80 of 80 top chains), `four-state`
   (pass), `targets` (only the top outline misses), `flat-clock` (697.3 ps
   and 128.4 ps, open) and `flat-timing` (setup -113.4 ps at SS, hold -1.3
-  ps at FF, open) ran on the final lane of f250288 and the final top of
-  9a8fb76; `ir-maps` passed on the top of 3b9b78f (worst 2.33% VDD, 2.29%
-  VSS flat) and was stopped on 9a8fb76 to leave memory to the sign-off
-  run beside it.
+  ps at FF, open) and `ir-maps` (worst 2.33% VDD, 2.29% VSS flat, pass)
+  ran on the final lane of f250288 and the final top of 9a8fb76.
 - Lane input edges (`runs/rre_top_backend.rst`, section Lane views as
   tables over the input transition). The lane's views gave scalar setup
   and hold constraints at the lane's own input slew and no
@@ -215,9 +226,9 @@ Open:
   `max_transition` on the data inputs. In a trial build from the top's
   placement, the top came to its hold mend at setup -31.4 ps and hold
   -59.0 ps, where the mend's gate (-50 ps) stopped it; the scalar views'
-  run had read -31.3 ps and -51.6 ps there. The top has not been rebuilt
-  on the new views, and its recorded databases and sign-off come from the
-  scalar views.
+  run had read -31.3 ps and -51.6 ps there. The top's recorded databases
+  and sign-off come from the scalar views; its rebuild on the new views is
+  described above.
 - The bench now catches three former lane survivors. The `config` run
   times each BIST against its 2,560 cycles (BIST element check), a packet
   may take at most two cycles of `tready` a beat (bank conflict), and the
