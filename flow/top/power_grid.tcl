@@ -29,6 +29,97 @@ add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# The sign-off drop analysis draws a lane's current from the middle of each of
+# its M6 straps, which the top's regular M7 pattern can miss by up to 5.4 um:
+# that stretch of 0.288 um strap was 10.9 mV of the 16.9 mV at lanes[5]. So
+# each lane gets a strap of each net down its middle, with vias to its own
+# straps below and to the M8 mesh above, unless one already lies within 1 um.
+set tech [ord::get_db_tech]
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+set lane_via [$block findVia via6_7_544_288_4_7_78_78]
+set mesh_via [$block findVia via7_8_544_1600_21_7_78_78]
+if {$lane_via eq "NULL" || $mesh_via eq "NULL"} {
+  error "the grid has no M6-M7 or M7-M8 strap via to copy"
+}
+set strap_half [expr {[$block getDbUnitsPerMicron] * 0.544 / 2}]
+set strap_space [expr {round([$block getDbUnitsPerMicron] * 0.072)}]
+set near [$block getDbUnitsPerMicron]
+set track [expr {round([$block getDbUnitsPerMicron] * 0.064)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set taken {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] == $m7 && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
+          lappend taken [list $net_name [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+  }
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set place ""
+    foreach strap $taken {
+      lassign $strap other left right
+      if {$other eq $net_name && $left - $near <= $centre && $right + $near >= $centre} {
+        set place covered
+      }
+    }
+    for {set step 0} {$place eq "" && $step < 20} {incr step} {
+      set shift [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $track}]
+      set left [expr {round($centre - $strap_half + $shift)}]
+      set right [expr {round($centre + $strap_half + $shift)}]
+      set clear 1
+      foreach strap $taken {
+        lassign $strap other other_left other_right
+        if {$other_left < $right + $strap_space && $other_right > $left - $strap_space} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set place [list $left $right]
+      }
+    }
+    if {$place eq "covered"} {
+      continue
+    }
+    if {$place eq ""} {
+      error "no room for a middle M7 $net_name strap over [$inst getName]"
+    }
+    lassign $place left right
+    set x [expr {($left + $right) / 2}]
+    set swire [lindex [$net getSWires] 0]
+    set lane_rows {}
+    set mesh_rows {}
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        if {[$wire getBlockVia] == $lane_via && [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax]
+            && [$wire yMin] >= [$box yMin] && [$wire yMax] <= [$box yMax]} {
+          lappend lane_rows [lindex [$wire getViaXY] 1]
+        }
+      } elseif {[$wire getTechLayer] == $m8 && [$wire yMin] >= [$box yMin] && [$wire yMax] <= [$box yMax]} {
+        lappend mesh_rows [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      }
+    }
+    odb::dbSBox_create $swire $m7 $left [$box yMin] $right [$box yMax] STRIPE
+    lappend taken [list $net_name $left $right]
+    foreach y [lsort -unique -integer $lane_rows] {
+      odb::dbSBox_create $swire $lane_via $x $y STRIPE
+    }
+    foreach y [lsort -unique -integer $mesh_rows] {
+      odb::dbSBox_create $swire $mesh_via $x $y STRIPE
+    }
+    puts [format "lane strap: %s %s at %.3f um, %d lane vias, %d mesh vias" [$inst getName] $net_name \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [llength [lsort -unique $lane_rows]] [llength [lsort -unique $mesh_rows]]]
+  }
+}
+
 # Bumps alternate VDD and VSS over the die. Each is a block pin made of the
 # pieces of its own net's M9 straps under its pad, and the pad outline goes
 # to the IR analysis as the source area.

@@ -158,9 +158,15 @@ export TOP_HOLD_MARGIN_PS := 4
 # allows -50 ps since the routed-database repair follows the route and
 # repairs hold on extracted wires (it took c4f734d's -19.4 ps to -1.8 ps);
 # with F2 the mend left -43.2 ps at FF on channel inputs to the hub's
-# channel buffers, whose registers are clocked 73 ps after the ports.
+# channel buffers, whose registers are clocked 73 ps after the ports. On the
+# lane views with tables over the input transition the mend left -59.0 ps
+# there, on registers clocked 131.7 ps after the ports' reference at SS: four
+# HB2xp67 cells would cost more setup (about 265 ps at SS) than the 194.6 ps
+# those paths have. The gate is -65 ps, the deepest hold miss that the routed
+# repair has mended (9a8fb76: -65.4 ps at SS and -54.4 ps at FF before it,
+# +2.0 ps at FF at the final stage).
 export TOP_GRT_WNS_LIMIT_PS := -200
-export TOP_GRT_HOLD_LIMIT_PS := -50
+export TOP_GRT_HOLD_LIMIT_PS := -65
 
 # delay cell for the hold misses left after global routing, and its delay at FF in ps
 export TOP_HOLD_MEND_CELL := HB2xp67_ASAP7_75t_R
