@@ -201,3 +201,11 @@ eb2edfe-dirty,rre_top,tree,pass,,,,,,,,,394
 eb2edfe-dirty,rre_top,cts,pass,-21.3,-747.1,-18.7,,,10868.7,0.651,63699,558
 eb2edfe-dirty,rre_top,grt,pass,-22.5,-131.7,-64.2,0,,10893.1,0.6511,63799,723
 eb2edfe-dirty,rre_top,mend,fail,,,,,,,,,489
+cbf2334,rre_top,floorplan,pass,,,,,,9645.8,0.6446,60709,274
+cbf2334-dirty,rre_top,place,pass,-295.5,-6889.0,22.3,0.193,,10531.3,0.6483,70244,437
+cbf2334-dirty,rre_top,scan,pass,0.0,0.0,22.3,,,10061.4,0.6477,55403,59
+cbf2334-dirty,rre_top,tree,pass,,,,,,,,,419
+cbf2334-dirty,rre_top,cts,pass,-21.3,-747.1,-18.7,,,10868.7,0.651,63699,522
+cbf2334-dirty,rre_top,grt,pass,-22.5,-131.7,-64.2,0,,10893.1,0.6511,63799,712
+cbf2334-dirty,rre_top,mend,pass,-31.4,-1282.7,-59.0,0,,11083.5,0.6519,66331,574
+cbf2334-dirty,rre_top,ir,pass,,,,,,,,,438

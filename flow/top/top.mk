@@ -399,3 +399,16 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/gds
 .PHONY: lane-pin-slews
 lane-pin-slews: $(TOP_DIR)/6_final.odb
 	$(TOP_ENV) openroad -no_splash -exit scripts/lane_pin_slews.tcl 2>&1 | grep -v "^\[INFO\|^\[WARNING\|fakeram"
+
+# survey of the static drop with each group of layers at half its
+# resistance, on the final top or another database of the top (no check)
+IR_DATABASE ?= $(TOP_DIR)/6_final.odb
+IR_NET ?= VDD
+IR_LANE_POWER ?= 0.05478
+.PHONY: ir-layers
+ir-layers:
+	@mkdir -p $(TOP_DIR)/reports
+	$(TOP_ENV) CORNER=TT IR_DATABASE=$(IR_DATABASE) IR_NET=$(IR_NET) IR_LANE_POWER=$(IR_LANE_POWER) \
+	  openroad -no_splash -exit scripts/ir_layers.tcl > $(TOP_DIR)/reports/ir_layers_$(IR_NET).log 2>&1 \
+	  || { tail -5 $(TOP_DIR)/reports/ir_layers_$(IR_NET).log; exit 1; }
+	@grep "^ir-layers" $(TOP_DIR)/reports/ir_layers_$(IR_NET).log
