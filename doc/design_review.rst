@@ -107,7 +107,12 @@ case, its severity, the fix, and the run that covers it.
        placements on the final lane of f250288 and the final top of
        3b9b78f (worst 2.33% VDD, 2.29% VSS flat, against 3%); sign-off's
        ``ir`` at workload power stands open (2.51% on 9a8fb76 against the
-       top's 2.0% share)
+       top's 2.0% share); ``make ir-layers`` found most of that drop along
+       the lanes' M6 straps to the middle node that the solver draws each
+       strap's current from, and the grid now puts an M7 strap of each net
+       down every lane's middle (the top placed by cbf2334: 1.44% VDD, 1.47%
+       VSS in that survey; ``top-ir`` 1.39% and 1.59% at 1.25 times);
+       sign-off has not run on it
    * - R13
      - ``req_ready`` depended on a 256-entry lookup of the request's tag.
      - medium
