@@ -151,9 +151,12 @@ Open:
   deepest hold miss that the routed-database repair has mended, -65.4 ps
   at SS on 9a8fb76). The channel inputs behind that figure need about 63
   ps of delay at FF, which four HB2xp67 cells would buy for about 265 ps
-  of setup at SS, against the 194.6 ps those paths have. Its detailed
-  route, repair, patch and final stages were still running when this
-  state was written; none of the figures above come from it.
+  of setup at SS, against the 194.6 ps those paths have. The detailed
+  route left 5,482 violations after its first iteration and the
+  routed-database repair 48; after the touch-up the patch read setup
+  +2.2 ps at SS and hold +2.0 ps at FF at its start. The patch, the second
+  touch-up and the final stage were still running when this state was
+  written, and no figure in the targets table comes from this build.
 - The earlier top sign-off on the final databases of 3b9b78f
   (`runs/rre_top_signoff_3b9b78f.txt`): `signoff run --record -j 14` ran
   to its end (8,362 s) and is recorded in `runs/signoff.csv`. Verdict
