@@ -209,3 +209,6 @@ cbf2334-dirty,rre_top,cts,pass,-21.3,-747.1,-18.7,,,10868.7,0.651,63699,522
 cbf2334-dirty,rre_top,grt,pass,-22.5,-131.7,-64.2,0,,10893.1,0.6511,63799,712
 cbf2334-dirty,rre_top,mend,pass,-31.4,-1282.7,-59.0,0,,11083.5,0.6519,66331,574
 cbf2334-dirty,rre_top,ir,pass,,,,,,,,,438
+8bfc923,rre_top,route,pass,,,,,5482,,,,2838
+8bfc923-dirty,rre_top,eco,pass,,,,,48,,,,5834
+8bfc923-dirty,rre_top,touch,pass,-1380.8,-42747.2,2.0,,,11281.6,0.6528,68365,317
