@@ -298,6 +298,16 @@ pins included), so the lane's 180 ps is not met, nor yet the 230 ps below. The s
 The flat insertion and skew targets are unchanged and are measured flat over
 both levels.
 
+Setup is timed at SS and hold at FF, with 5% on-chip variation on every cell
+and net delay. The memory macro behind ``rre_sram_256x128``
+(``fakeram_256x128``) has only a typical timing view (TT, 0.7 V, 25 C), and
+that view is read at every corner. Its delays are assumed to stay within
+0.90 and 1.10 times the typical ones at every corner. The lane's
+constraints therefore derate its cell delays by 0.90 early and 1.10 late,
+twice the derate of the standard cells, and the lane's timing views carry
+that derate to the top. Setup and hold figures of the lane, the top and the
+flat check rest on this assumption and are estimates.
+
 Scan shift runs at 100 MHz on the same clock. There is no other clock and no
 clock-domain crossing. ``rst_n`` is the only asynchronous input: it passes a
 two-stage ``rre_sync`` and every register is reset synchronously.
