@@ -50,7 +50,7 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | Rebuild, first peer beat to last drained beat | at most 1,849 cycles | 1,823 | bench `workload` |
 | Lane cycles per rebuild (throughput) | at most 1,849 | 1,736 | bench `workload` |
 | Decision and peer requests after acceptance | at most 12 cycles | 11 | bench `workload`, `burst` |
-| Lane setup at SS and hold at FF, extracted | not negative | +24.6 ps, +3.3 ps | `signoff run` of the lane |
+| Lane setup at SS and hold at FF, extracted | not negative | +24.6 ps, +3.3 ps, estimates (the memory's only timing view is typical, read at every corner with its cell delays derated by 0.90 early and 1.10 late in `constraints/rre_lane.sdc`) | `signoff run` of the lane |
 | Lane slew at SS | at most 320 ps | 286.8 ps at worst | `signoff run` of the lane |
 | Lane clock slew at TT | at most 60 ps | 47.4 ps at worst | `signoff run` of the lane |
 | Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% VDD, 0.27% VSS | `signoff run` of the lane |
@@ -59,12 +59,12 @@ figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are
 | SLVT share | at most 25% | lane 1.9%, top 5.7% (5.4% on 9a8fb76) | `make targets` on the final lane of f250288 with the rebuild's final top (patch of c333a21), and with the top of 9a8fb76 |
 | Lane clock insertion at SS | 230 ps in the six-lane split | 299.3 ps, skew 108.6 ps with the memory clock pins (open) | `lane-final` |
 | Flat insertion and skew at SS | at most 595 ps, 100 ps | 684.8 ps, 133.6 ps (open); 697.3 ps, 128.4 ps on the top of 9a8fb76 | `make flat-clock` on the final lane of f250288 with the rebuild's final top (patch of c333a21) (the same on the patches of cbf2334 and 2e9bef1), and with the top of 9a8fb76 |
-| Top setup at SS and hold at FF, extracted | not negative | setup +2.5 ps, hold +2.0 ps (sign-off: +2.7 ps, +2.0 ps) | `top-final` of 9a8fb76, `signoff run` of the top of 9a8fb76 |
+| Top setup at SS and hold at FF, extracted | not negative | setup +2.5 ps, hold +2.0 ps (sign-off: +2.7 ps, +2.0 ps), estimates on the lane views, which carry the lane's memory derate | `top-final` of 9a8fb76, `signoff run` of the top of 9a8fb76 |
 | Top slew at SS | at most 320 ps | no pin over | `top-final` of 9a8fb76 |
 | Top clock slew at TT | at most 60 ps | within the limit at every register clock pin (`clocks` passes) | `signoff run` of the top of 9a8fb76 |
 | Top static IR at workload power | 2.0% share | with the lane-middle straps 0.999% VDD, 0.869% VSS (pass); 2.51% VDD and VSS on the top of 9a8fb76 (open in its recorded run) | `signoff run --only ir` on the final top of the rebuild of cbf2334; `signoff run` of the top of 9a8fb76 |
 | Top detailed route | clean | 1 violation (metal spacing of a scan enable net to VSS on M3) after the patch's route, from 38 after the repair's (open; sign-off's `routing` finds the same one); on the rebuild of cbf2334, 25 after the patch's route of c333a21 (all on M3 between a signal net and a supply, 24 of them VSS, at the strap columns; sign-off's `routing` alone finds the same 25), from 48 after the repair's; 2,358 and 2,238 with the earlier patches, which moved cells from under the straps (open) | `top-patch` of 2b46464, `signoff run` of the top of 9a8fb76; `top-patch` of the rebuild (rows under c333a21, and under dffd126 and 2e9bef1) |
-| Flat timing across the hierarchy, SS setup and FF hold | not negative | setup -3.0 ps (at `lanes[4].lane`'s `contexts.ctl_data[56]_reg`), hold -1.0 ps in func and shift (open; -3.1 ps and -1.2 ps with the patch of 2e9bef1); -113.4 ps and -1.3 ps on the top of 9a8fb76, built on the scalar views | `make flat-timing` on the final lane of f250288 with the rebuild's final top (patch of c333a21), and with the top of 9a8fb76 |
+| Flat timing across the hierarchy, SS setup and FF hold | not negative | estimates with the lane's memory derate (repeated in `scripts/checks/flat_timing.tcl`): setup -3.0 ps (at `lanes[4].lane`'s `contexts.ctl_data[56]_reg`), hold -1.0 ps in func and shift (open; -3.1 ps and -1.2 ps with the patch of 2e9bef1); -113.4 ps and -1.3 ps on the top of 9a8fb76, built on the scalar views | `make flat-timing` on the final lane of f250288 with the rebuild's final top (patch of c333a21), and with the top of 9a8fb76 |
 | Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the final top of 9a8fb76 |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
 | Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 1.500% VDD (`lanes[0]`), 1.505% VSS (`lanes[3]`); 2.33% and 2.29% on 9a8fb76 | `make ir-maps` on the final lane of f250288 with the rebuild's final top (patch of c333a21; the same with that of 2e9bef1), and with the top of 9a8fb76 |
