@@ -316,17 +316,22 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and own check passed"
 
-# hand-off views of both levels, gathered from the build
+# hand-off views of both levels, gathered from the build, and the static
+# drop maps of every lane placement from the own check
 HANDOFF_DIR := build/handoff
 HANDOFF_FILES := $(LANE_DIR)/6_final.gds $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef \
   $(LANE_DIR)/views/$(LANE).lef $(foreach corner,$(CORNERS),$(LANE_DIR)/views/$(LANE)_$(corner).lib) \
   $(LANE_DIR)/views/$(LANE)_SS.sdc \
-  $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
+  $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef \
+  $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
+  $(TOP_VIEWS)/$(TOP)_SS.sdc
 
-handoff: lane-views $(LANE_DIR)/6_final.gds top-gds
-	@mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP)
+handoff: lane-views $(LANE_DIR)/6_final.gds top-gds top-views
+	$(MAKE) ir-maps
+	@mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP)/ir_maps
 	cp $(filter $(LANE_DIR)/%,$(HANDOFF_FILES)) $(HANDOFF_DIR)/$(LANE)/
 	cp $(filter $(TOP_DIR)/%,$(HANDOFF_FILES)) $(HANDOFF_DIR)/$(TOP)/
+	cp $(CHECK_IR_DIR)/maps/*.png $(CHECKS_DIR)/ir_maps.json $(HANDOFF_DIR)/$(TOP)/ir_maps/
 	cp constraints/*.sdc $(HANDOFF_DIR)/
 
 # continuous integration: function at both levels, the lane through placement, early sign-off

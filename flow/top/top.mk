@@ -444,3 +444,36 @@ ir-layers:
 	  openroad -no_splash -exit scripts/ir_layers.tcl > $(TOP_DIR)/reports/ir_layers_$(IR_NET).log 2>&1 \
 	  || { tail -5 $(TOP_DIR)/reports/ir_layers_$(IR_NET).log; exit 1; }
 	@grep "^ir-layers" $(TOP_DIR)/reports/ir_layers_$(IR_NET).log
+
+# The top's hand-off views, written as the lane's are: an abstract, and for
+# each corner the view's constraints and one view for each input transition,
+# each in an OpenROAD session of its own, merged into tables over the
+# transition. The lane's view of the same corner stands beside the memory's.
+TOP_VIEWS := $(TOP_DIR)/views
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+
+$(TOP_DIR)/stamps/abstract: $(TOP_DIR)/6_final.odb FORCE
+	@$(call stamp,$@,$< flow/lane/abstract.tcl)
+
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_DIR)/stamps/abstract
+	@mkdir -p $(@D)
+	$(call run_stage,$(TOP),abstract,none,\
+	  LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) openroad -no_splash -exit flow/lane/abstract.tcl)
+
+$(TOP_DIR)/stamps/views_%: $(TOP_DIR)/6_final.odb $(LANE_VIEWS)/$(LANE)_%.lib FORCE
+	@$(call stamp,$@,$< $(TOP_DIR)/6_final.spef $(LANE_VIEWS)/$(LANE)_$*.lib $(TOP_SDC) flow/lane/view_sdc.tcl \
+	  flow/lane/timing_model.tcl flow/lane/view_merge.py flow/liberty.tcl,\
+	  $(call settings,LIBS_$* MACRO_LIBS CLOCK_PORT VIEW_SLEWS_PS VIEW_PIN_SLEW_PS))
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_DIR)/stamps/views_%
+	@mkdir -p $(@D)
+	$(call run_stage,$(TOP),views_$*,none,\
+	  $(TOP_ENV) MACRO_LIBS="$(MACRO_LIBS) $(LANE_VIEWS)/$(LANE)_$*.lib" CORNER=$* \
+	  openroad -no_splash -exit flow/lane/view_sdc.tcl && \
+	  for slew in $(VIEW_SLEWS_PS); do \
+	    LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) MACRO_LIBS="$(MACRO_LIBS) $(LANE_VIEWS)/$(LANE)_$*.lib" \
+	    CORNER=$* VIEW_SLEW_PS=$$slew openroad -no_splash -exit flow/lane/timing_model.tcl || exit 1; \
+	  done && \
+	  python3 flow/lane/view_merge.py --clock $(CLOCK_PORT) --limit $(VIEW_PIN_SLEW_PS) --slews $(VIEW_SLEWS_PS) \
+	    --inputs $(foreach slew,$(VIEW_SLEWS_PS),$(TOP_VIEWS)/$(TOP)_$*_slew$(slew).lib) --output $@)
