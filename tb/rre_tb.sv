@@ -1482,7 +1482,7 @@ module rre_tb;
     end
   endtask
 
-  // every workload lane reads the six channels outside its group's busy pair, so a fixed cycle of
+  // every grid lane reads the six channels outside its group's busy pair, so a fixed cycle of
   // six page rounds feeds each lane from a different channel every round, whatever round its
   // rebuild starts in.
   function automatic int periodic_channel(int lane, int round);
@@ -1914,7 +1914,7 @@ module rre_tb;
     wait_cycles(2);
     apply_reset(10);
     case (test_name)
-      "workload": test_workload();
+      "grid": test_grid();
       "positions": test_positions();
       "races": test_races(part);
       "burst": test_burst();

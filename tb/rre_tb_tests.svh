@@ -17,7 +17,7 @@
   endtask
 
   // two data dies busy, so both slots are kept
-  function automatic HostRead workload_read(int group, int number);
+  function automatic HostRead grid_read(int group, int number);
     int target;
     int rotation;
     int parity_channel;
@@ -45,14 +45,14 @@
     group = lane_group[lane];
     target = 2 * group + (number & 1);
     if (lane_rebuilds[lane].size() == 0)
-      return workload_read(group, number);
+      return grid_read(group, number);
     draining = lane_rebuilds[lane][$].context_id;
     armed = -1;
     for (int c = 2; c >= 0; c--)
       if (context_surely_free(lane, c, cycle))
         armed = c;
     if (armed < 0 || armed == draining)
-      return workload_read(group, number);
+      return grid_read(group, number);
 
     first = periodic_channel(lane, lane_next_round[lane]);
     second = periodic_channel(lane, lane_next_round[lane] + 1);
@@ -65,11 +65,13 @@
       syndrome_channel = last;
     end
     if (first == second || first == last)
-      return workload_read(group, number);
+      return grid_read(group, number);
     return stripe_read(8'(number), 1'b0, target, group, parity_channel, syndrome_channel, 0, ORIGINAL_HOLD);
   endfunction
 
-  task automatic test_workload();
+  // each read steered to a lane by LANE_ENABLE and its pages sent on a grid of 256-cycle rounds, so
+  // that no two lanes want one channel at once
+  task automatic test_grid();
     HostRead read;
     HostRead pending [8];
     int group_of_lane [8];
@@ -95,7 +97,7 @@
     // opening burst, placed by the engine
     number = 0;
     for (int l = 0; l < LANES; l++) begin
-      read = workload_read((l >> 1) % 4, number++);
+      read = grid_read((l >> 1) % 4, number++);
       issue(read);
     end
     foreach (all_reads[i])
@@ -190,7 +192,7 @@
       longest_packet = max_of(longest_packet, read.packet_done_cycle - read.packet_first_cycle + 1);
     end
     if (completed != LANES * rebuilds_per_lane)
-      fail($sformatf("workload completed %0d rebuilds of %0d", completed, LANES * rebuilds_per_lane));
+      fail($sformatf("grid completed %0d rebuilds of %0d", completed, LANES * rebuilds_per_lane));
     if (completed > 0) begin
       int sending;
       sending = 0;
@@ -199,13 +201,13 @@
           if (all_reads[i].packet_first_cycle < slowest.packet_first_cycle
               && all_reads[i].packet_done_cycle >= slowest.last_beat_cycle)
             sending++;
-      $display("workload: %0d rebuilds in %0d cycles from the first peer beat, %0d over 1849 cycles", completed,
+      $display("grid: %0d rebuilds in %0d cycles from the first peer beat, %0d over 1849 cycles", completed,
                last_beat - first_beat, over);
-      $display("workload: longest rebuild %s in lane %0d: %0d cycles of peer beats, %0d to the first rbd beat, %0d of packet, %0d other packets on rbd meanwhile",
+      $display("grid: longest rebuild %s in lane %0d: %0d cycles of peer beats, %0d to the first rbd beat, %0d of packet, %0d other packets on rbd meanwhile",
                read_name(slowest), slowest.lane, slowest.last_beat_cycle - slowest.first_beat_cycle + 1,
                slowest.packet_first_cycle - slowest.last_beat_cycle,
                slowest.packet_done_cycle - slowest.packet_first_cycle + 1, sending);
-      $display("workload: at most %0d cycles from the last peer beat to the first rbd beat, %0d of packet",
+      $display("grid: at most %0d cycles from the last peer beat to the first rbd beat, %0d of packet",
                longest_wait, longest_packet);
       $display("FIGURE rebuild_cycles %0d", longest);
       $display("FIGURE lane_cycles_per_rebuild %0d", (last_beat - first_beat) * LANES / completed);
