@@ -55,6 +55,7 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=workload",
       "+test=grid",
       "+test=positions",
       "+test=races",

@@ -221,6 +221,17 @@ module rre_tb;
   bit lane_taken [int];
   int rebuilds_per_lane;
 
+  // host workload counts at the ports
+  int busy_channel [4][2];
+  bit measuring;
+  int measured_cycles;
+  int lane_beat_cycles [8];
+  int lane_starved_cycles [8];
+  int lane_drain_cycles [8];
+  int lane_drain_beat_cycles [8];
+  int channel_stall_cycles;
+  int stall_idle_cycles;
+
   function automatic void fail(string message);
     if (errors == 0)
       first_error_cycle = cycle;
@@ -1336,7 +1347,59 @@ module rre_tb;
     end
     if (page_policy == POLICY_LOCKSTEP && lanes_placed)
       plan_pages();
+    if (measuring)
+      count_ports();
   endtask
+
+  function automatic void clear_counts();
+    measured_cycles = 0;
+    channel_stall_cycles = 0;
+    stall_idle_cycles = 0;
+    for (int l = 0; l < 8; l++) begin
+      lane_beat_cycles[l] = 0;
+      lane_starved_cycles[l] = 0;
+      lane_drain_cycles[l] = 0;
+      lane_drain_beat_cycles[l] = 0;
+    end
+  endfunction
+
+  // A lane takes a beat in a cycle in which a channel port carries one for it. A channel stalls
+  // when it has a page to send but no credit, and a lane starves when it takes nothing while a
+  // page of its own waits at some channel.
+  function automatic void count_ports();
+    logic [7:0] taking;
+    logic [7:0] queued;
+    logic [7:0] draining;
+    int stalled;
+    taking = '0;
+    queued = '0;
+    draining = '0;
+    stalled = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (ch_valid[k])
+        taking[ch_tag[k][15:13]] = 1'b1;
+      if (channel_page[k] != null)
+        queued[channel_page[k].route[7:5]] = 1'b1;
+      foreach (channel_pages[k][i])
+        queued[channel_pages[k][i].route[7:5]] = 1'b1;
+      if (!ch_valid[k] && (channel_page[k] != null || channel_pages[k].size() > 0))
+        stalled++;
+    end
+    for (int p = 0; p < 2; p++)
+      if (port_packet[p] != null)
+        draining[port_packet[p].lane] = 1'b1;
+
+    measured_cycles++;
+    channel_stall_cycles += stalled;
+    if (taking[LANES-1:0] != '1)
+      stall_idle_cycles += stalled;
+    for (int l = 0; l < LANES; l++) begin
+      lane_beat_cycles[l] += int'(taking[l]);
+      lane_starved_cycles[l] += int'(queued[l] && !taking[l]);
+      lane_drain_cycles[l] += int'(draining[l]);
+      lane_drain_beat_cycles[l] += int'(draining[l] && taking[l]);
+    end
+  endfunction
 
   task automatic drive_idle();
     req_valid <= 1'b0;
@@ -1893,6 +1956,7 @@ module rre_tb;
     last_cst_low = 0;
     decision_cycles_max = -1;
     rebuilds_per_lane = 0;
+    measuring = 0;
     set_traffic(100, 100, 100, 0, 0, 0, POLICY_RANDOM);
     reset_models();
 
@@ -1906,6 +1970,7 @@ module rre_tb;
     case (test_name)
       "positions": cycle_limit = 60000;
       "random": cycle_limit = 60000;
+      "workload": cycle_limit = 500000;
       default: cycle_limit = 40000;
     endcase
     build_tables();
@@ -1914,6 +1979,7 @@ module rre_tb;
     wait_cycles(2);
     apply_reset(10);
     case (test_name)
+      "workload": test_workload();
       "grid": test_grid();
       "positions": test_positions();
       "races": test_races(part);
@@ -1927,7 +1993,10 @@ module rre_tb;
     final_checks();
 
     report_summary();
-    if (decision_cycles_max >= 0)
+    // the grid run steers its reads, so it gives no figure of the engine's own
+    if (decision_cycles_max >= 0 && test_name == "grid")
+      $display("grid: last peer request at most %0d cycles after acceptance", decision_cycles_max);
+    else if (decision_cycles_max >= 0)
       $display("FIGURE decision_cycles %0d", decision_cycles_max);
     if (errors == 0)
       $display("BENCH PASS");

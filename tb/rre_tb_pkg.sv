@@ -18,6 +18,10 @@ package rre_tb_pkg;
   // cycles of tready.
   parameter int PACKET_READY_CYCLES = 512;
 
+  // host workload, rebuilds of each load and those left out of its throughput while it fills
+  parameter int LOAD_REBUILDS = 84;
+  parameter int WARMUP_REBUILDS = 13;
+
   // original read plans
   parameter int ORIGINAL_HOLD = 0;
   parameter int ORIGINAL_DELAY = 1;

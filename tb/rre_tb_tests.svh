@@ -16,6 +16,228 @@
       set_die(c, group, busy_mask[c] ? operation : OP_IDLE);
   endtask
 
+  // every channel busy in exactly one group, two busy dies a group
+  task automatic draw_busy_pairs();
+    int order [8];
+    for (int c = 0; c < 8; c++)
+      order[c] = c;
+    for (int c = 7; c > 0; c--) begin
+      int pick;
+      int held;
+      pick = $urandom_range(c, 0);
+      held = order[c];
+      order[c] = order[pick];
+      order[pick] = held;
+    end
+    for (int g = 0; g < 4; g++) begin
+      busy_channel[g][0] = order[2 * g];
+      busy_channel[g][1] = order[2 * g + 1];
+      set_group(g, (1 << order[2 * g]) | (1 << order[2 * g + 1]), g % 2 ? OP_PROGRAM : OP_ERASE);
+    end
+    wait_events();
+  endtask
+
+  // a read to either busy die of a random group, with p and q where the stripe was written
+  function automatic HostRead host_read(int number);
+    int group;
+    int target;
+    int parity_channel;
+    int syndrome_channel;
+    bit clash;
+    group = $urandom_range(3, 0);
+    target = busy_channel[group][$urandom_range(1, 0)];
+    do begin
+      parity_channel = $urandom_range(7, 0);
+      syndrome_channel = $urandom_range(7, 0);
+      clash = parity_channel == syndrome_channel;
+      for (int i = 0; i < 2; i++)
+        if (parity_channel == busy_channel[group][i] || syndrome_channel == busy_channel[group][i])
+          clash = 1;
+    end while (clash);
+    return stripe_read(8'(number), 1'(number / 256), target, group, parity_channel, syndrome_channel, 0,
+                       ORIGINAL_HOLD);
+  endfunction
+
+  function automatic int percent(int part, int whole);
+    return whole > 0 ? part * 100 / whole : 0;
+  endfunction
+
+  // A new read goes out whenever fewer than load reads are outstanding, and the engine places it.
+  // Throughput counts the rebuilds after the first WARMUP_REBUILDS to end, from the end of the last
+  // of those.
+  task automatic run_load(int seed, int load, inout int number, output int lane_cycles, output int longest);
+    HostRead reads [$];
+    int ends [$];
+    int done;
+    int finished;
+    int progress_cycle;
+    int declined;
+    int shared;
+    int alone_longest;
+    int drain_longest;
+    int beats;
+    int drain_cycles;
+    int drain_beats;
+    int starved;
+    string shares;
+
+    clear_counts();
+    done = 0;
+    finished = 0;
+    progress_cycle = cycle;
+    while (done < LOAD_REBUILDS) begin
+      int live;
+      int counted;
+      int now_done;
+      int now_finished;
+      live = 0;
+      counted = 0;
+      now_done = 0;
+      now_finished = 0;
+      foreach (reads[i]) begin
+        if (reads[i].completion_cycle < 0 && !reads[i].refused)
+          live++;
+        else
+          now_finished++;
+        if (reads[i].decision < 0 || reads[i].decision == DECIDE_REBUILD)
+          counted++;
+        if (reads[i].decision == DECIDE_REBUILD && reads[i].packet_done_cycle >= 0)
+          now_done++;
+      end
+      if (now_finished != finished || now_done != done)
+        progress_cycle = cycle;
+      finished = now_finished;
+      done = now_done;
+      measuring = done >= WARMUP_REBUILDS && done < LOAD_REBUILDS;
+      if (cycle - progress_cycle > 20000) begin
+        fail($sformatf("workload seed %0d, %0d live: no read completed in 20000 cycles, %0d of %0d rebuilt",
+                       seed, load, done, LOAD_REBUILDS));
+        break;
+      end
+
+      if (live < load && counted < LOAD_REBUILDS) begin
+        reads.push_back(host_read(number++));
+        issue(reads[$]);
+      end
+      @(negedge clk);
+    end
+    measuring = 0;
+    foreach (reads[i])
+      wait_completion(reads[i]);
+    wait_settled();
+
+    // rebuild times, lanes shared, drains
+    longest = 0;
+    alone_longest = 0;
+    drain_longest = 0;
+    declined = 0;
+    shared = 0;
+    foreach (reads[i]) begin
+      HostRead read;
+      bit alone;
+      read = reads[i];
+      if (read.decision != DECIDE_REBUILD) begin
+        declined++;
+        continue;
+      end
+      ends.push_back(read.packet_done_cycle);
+      longest = max_of(longest, read.packet_done_cycle - read.first_beat_cycle);
+      drain_longest = max_of(drain_longest, read.packet_done_cycle - read.packet_first_cycle + 1);
+      alone = 1;
+      foreach (reads[j])
+        if (j != i && reads[j].decision == DECIDE_REBUILD && reads[j].lane == read.lane)
+          if (reads[j].decision_cycle < read.packet_done_cycle && reads[j].packet_done_cycle > read.decision_cycle)
+            alone = 0;
+      if (alone)
+        alone_longest = max_of(alone_longest, read.packet_done_cycle - read.first_beat_cycle);
+      else
+        shared++;
+    end
+    if (ends.size() < LOAD_REBUILDS) begin
+      fail($sformatf("workload seed %0d, %0d live: %0d rebuilds of %0d", seed, load, ends.size(), LOAD_REBUILDS));
+      lane_cycles = 0;
+      return;
+    end
+    ends.sort();
+    lane_cycles = (ends[LOAD_REBUILDS - 1] - ends[WARMUP_REBUILDS - 1]) * LANES / (LOAD_REBUILDS - WARMUP_REBUILDS);
+
+    // port counts over the measured rebuilds
+    beats = 0;
+    drain_cycles = 0;
+    drain_beats = 0;
+    starved = 0;
+    shares = "";
+    for (int l = 0; l < LANES; l++) begin
+      beats += lane_beat_cycles[l];
+      drain_cycles += lane_drain_cycles[l];
+      drain_beats += lane_drain_beat_cycles[l];
+      starved += lane_starved_cycles[l];
+      if (l > 0)
+        shares = {shares, " "};
+      shares = $sformatf("%s%0d", shares, percent(lane_beat_cycles[l], measured_cycles));
+    end
+    $display("workload seed %0d, %0d live: %0d lane cycles per rebuild over %0d rebuilds after the first %0d, longest rebuild %0d (%0d for a rebuild alone in its lane, %0d of %0d shared one), %0d reads not rebuilt",
+             seed, load, lane_cycles, LOAD_REBUILDS - WARMUP_REBUILDS, WARMUP_REBUILDS, longest, alone_longest,
+             shared, LOAD_REBUILDS, declined);
+    $display("workload seed %0d, %0d live: lanes take a beat in %0d%% of %0d cycles (%s), %0d%% while their packet is on rbd and %0d%% otherwise, and none in %0d%% while a page of theirs is queued; channels stall with a page queued in %0d%% of channel-cycles, %0d%% of them while some lane takes none; longest drain %0d cycles",
+             seed, load, percent(beats, measured_cycles * LANES), measured_cycles, shares,
+             percent(drain_beats, drain_cycles), percent(beats - drain_beats, measured_cycles * LANES - drain_cycles),
+             percent(starved, measured_cycles * LANES),
+             percent(channel_stall_cycles, measured_cycles * 8), percent(stall_idle_cycles, channel_stall_cycles),
+             drain_longest);
+  endtask
+
+  // host traffic over four seeds, with every context, two per lane and one per lane outstanding
+  task automatic test_workload();
+    int seeds [4] = '{1, 2, 3, 4};
+    int loads [3];
+    int number;
+    int lane_cycles;
+    int longest;
+    int lane_worst;
+    int lane_best;
+    int rebuild_worst;
+    int rebuild_best;
+
+    set_traffic(100, 100, 100, 0, 0, 0, POLICY_IN_ORDER);
+    write_register(REG_T_PROGRAM, 16'hFFFF);
+    write_register(REG_T_ERASE, 16'hFFFF);
+    write_register(REG_WAIT_THRESHOLD, 0);
+    wait_requests();
+    loads[0] = 3 * LANES;
+    loads[1] = 2 * LANES;
+    loads[2] = LANES;
+
+    number = 0;
+    lane_worst = 0;
+    lane_best = NEVER;
+    rebuild_worst = 0;
+    rebuild_best = NEVER;
+    foreach (seeds[s]) begin
+      void'($urandom(seeds[s]));
+      draw_busy_pairs();
+      $display("workload seed %0d: busy pairs %0d %0d, %0d %0d, %0d %0d, %0d %0d in groups 0 to 3", seeds[s],
+               busy_channel[0][0], busy_channel[0][1], busy_channel[1][0], busy_channel[1][1], busy_channel[2][0],
+               busy_channel[2][1], busy_channel[3][0], busy_channel[3][1]);
+      foreach (loads[i]) begin
+        run_load(seeds[s], loads[i], number, lane_cycles, longest);
+        if (loads[i] > LANES) begin
+          lane_worst = max_of(lane_worst, lane_cycles);
+          lane_best = min_of(lane_best, lane_cycles);
+        end else begin
+          rebuild_worst = max_of(rebuild_worst, longest);
+          rebuild_best = min_of(rebuild_best, longest);
+        end
+      end
+    end
+
+    // one rebuild per lane gives the rebuild time, and the loads above it the throughput
+    $display("workload: %0d to %0d lane cycles per rebuild with two or three rebuilds per lane, longest rebuild %0d to %0d with one per lane",
+             lane_best, lane_worst, rebuild_best, rebuild_worst);
+    $display("FIGURE lane_cycles_per_rebuild %0d", lane_worst);
+    $display("FIGURE rebuild_cycles %0d", rebuild_worst);
+  endtask
+
   // two data dies busy, so both slots are kept
   function automatic HostRead grid_read(int group, int number);
     int target;
@@ -209,8 +431,8 @@
                slowest.packet_done_cycle - slowest.packet_first_cycle + 1, sending);
       $display("grid: at most %0d cycles from the last peer beat to the first rbd beat, %0d of packet",
                longest_wait, longest_packet);
-      $display("FIGURE rebuild_cycles %0d", longest);
-      $display("FIGURE lane_cycles_per_rebuild %0d", (last_beat - first_beat) * LANES / completed);
+      $display("grid: longest rebuild %0d cycles, %0d lane cycles per rebuild", longest,
+               (last_beat - first_beat) * LANES / completed);
     end
   endtask
 
