@@ -75,6 +75,9 @@
     int shared;
     int alone_longest;
     int drain_longest;
+    int rebuild_total;
+    int drain_total;
+    int over;
     int beats;
     int drain_cycles;
     int drain_beats;
@@ -130,6 +133,9 @@
     longest = 0;
     alone_longest = 0;
     drain_longest = 0;
+    rebuild_total = 0;
+    drain_total = 0;
+    over = 0;
     declined = 0;
     shared = 0;
     foreach (reads[i]) begin
@@ -143,6 +149,9 @@
       ends.push_back(read.packet_done_cycle);
       longest = max_of(longest, read.packet_done_cycle - read.first_beat_cycle);
       drain_longest = max_of(drain_longest, read.packet_done_cycle - read.packet_first_cycle + 1);
+      rebuild_total += read.packet_done_cycle - read.first_beat_cycle;
+      drain_total += read.packet_done_cycle - read.packet_first_cycle + 1;
+      over += int'(read.packet_done_cycle - read.first_beat_cycle > 1849);
       alone = 1;
       foreach (reads[j])
         if (j != i && reads[j].decision == DECIDE_REBUILD && reads[j].lane == read.lane)
@@ -176,15 +185,16 @@
         shares = {shares, " "};
       shares = $sformatf("%s%0d", shares, percent(lane_beat_cycles[l], measured_cycles));
     end
-    $display("workload seed %0d, %0d live: %0d lane cycles per rebuild over %0d rebuilds after the first %0d, longest rebuild %0d (%0d for a rebuild alone in its lane, %0d of %0d shared one), %0d reads not rebuilt",
-             seed, load, lane_cycles, LOAD_REBUILDS - WARMUP_REBUILDS, WARMUP_REBUILDS, longest, alone_longest,
-             shared, LOAD_REBUILDS, declined);
-    $display("workload seed %0d, %0d live: lanes take a beat in %0d%% of %0d cycles (%s), %0d%% while their packet is on rbd and %0d%% otherwise, and none in %0d%% while a page of theirs is queued; channels stall with a page queued in %0d%% of channel-cycles, %0d%% of them while some lane takes none; longest drain %0d cycles",
+    $display("workload seed %0d, %0d live: %0d lane cycles per rebuild over %0d rebuilds after the first %0d; rebuilds take %0d cycles on average and %0d at most (%0d alone in a lane, %0d of %0d shared one), %0d over 1849; %0d reads not rebuilt",
+             seed, load, lane_cycles, LOAD_REBUILDS - WARMUP_REBUILDS, WARMUP_REBUILDS,
+             rebuild_total / LOAD_REBUILDS, longest, alone_longest, shared, LOAD_REBUILDS, over, declined);
+    $display("workload seed %0d, %0d live: lanes take a beat in %0d%% of %0d cycles (%s), %0d%% in the %0d%% of cycles with their packet on rbd and %0d%% otherwise, and none in %0d%% while a page of theirs is queued; channels stall with a page queued in %0d%% of channel-cycles, %0d%% of them while some lane takes none; drains take %0d cycles on average and %0d at most",
              seed, load, percent(beats, measured_cycles * LANES), measured_cycles, shares,
-             percent(drain_beats, drain_cycles), percent(beats - drain_beats, measured_cycles * LANES - drain_cycles),
+             percent(drain_beats, drain_cycles), percent(drain_cycles, measured_cycles * LANES),
+             percent(beats - drain_beats, measured_cycles * LANES - drain_cycles),
              percent(starved, measured_cycles * LANES),
              percent(channel_stall_cycles, measured_cycles * 8), percent(stall_idle_cycles, channel_stall_cycles),
-             drain_longest);
+             drain_total / LOAD_REBUILDS, drain_longest);
   endtask
 
   // host traffic over four seeds, with every context, two per lane and one per lane outstanding
