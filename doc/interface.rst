@@ -478,21 +478,27 @@ failed peer read also suppresses the packet.
 Reset
 -----
 
-``rst_n`` resets the whole engine and its port partners. It is synchronized
-and then registered on its way across the die, so the internal reset follows
-the port by three cycles at each edge in the top logic and by four in the
-lanes.
-While it is low, and until the internal reset ends, every ready and every
-credit is low, ``prq_valid``, ``cst_valid`` and the ``tvalid`` outputs are
-low, and every register, queue, die table entry, race table entry, context
-and counter returns to its reset value. Registers return to the values in the
-table above.
+``rst_n`` resets the whole engine and its port partners. It must stay low for
+at least four cycles of ``clk``. It is synchronized and then registered on its
+way across the die, so the internal reset follows the port by three cycles at
+each edge in the top logic and by four in the lanes.
 
-The port partners act on reset as follows: the channels clear their credit
-counts and the flash scheduler drops every outstanding peer read and original
-read, running ones too, and reports none of them afterwards. The host
-forgets every outstanding tag. A packet that was half sent on ``rbd`` is cut
-without ``tlast``; the receiver discards a packet cut by reset.
+The ports keep their state in the cycle in which ``rst_n`` falls and in the
+three cycles after it. After that, until the internal reset ends, every
+ready and every credit is low, and ``prq_valid``, ``cst_valid`` and the
+``tvalid`` outputs are low. The least width of four cycles makes the outputs
+low by the first cycle after ``rst_n`` rises, when the port partners leave
+reset. Every
+register, queue, die table entry, race table entry, context and counter
+returns to its reset value, and the registers to the values in the table
+above.
+
+The port partners are in reset while ``rst_n`` is low and take nothing from
+the engine then. The channels hold their credit counts at zero. The flash
+scheduler drops every outstanding peer read and original read, running ones
+too, and reports none of them afterwards. The host forgets every outstanding
+tag. A packet that was half sent on ``rbd`` is cut without ``tlast``, and the
+receiver discards it.
 
 After reset every ready rises once the internal reset has ended, and the
 channels get their 6 credits each. A transfer offered in the first cycle
@@ -506,8 +512,9 @@ Chains 0 to ``TOP_CHAINS`` - 1 hold the top's flip-flops, and chains
 ``TOP_CHAINS`` + l · ``LANE_CHAINS`` onwards those of lane l, which reach the
 top's ports directly. ``scan_en`` shifts every chain and opens every clock
 gate. ``test_mode`` replaces the synchronized reset by ``rst_n`` directly so
-that a tester controls it. Scan flip-flops are inserted after synthesis: in
-the RTL the scan outputs are 0.
+that a tester controls it, and the internal reset then follows ``rst_n`` by
+one cycle in the top logic and by two in the lanes. Scan flip-flops are
+inserted after synthesis: in the RTL the scan outputs are 0.
 
 Rebuild lane ports
 ------------------
