@@ -420,21 +420,33 @@ is cancelled by tag and generation.
 A result for a tag and generation that is not open (the loser of a finished
 race) is dropped and counted in ``STALE_COUNT``. Events that reach the table
 in the same cycle are taken in this order: a read's decision, then die read
-completions, then rebuild results. If an original and its rebuild both
-complete good in one cycle, the record therefore says original.
+completions, then rebuild results.
 
-A rebuild's result, good or with a failed sector, is taken when the last
+A rebuild's result, good or with a failed sector, is taken after the last
 beat of its packet has been accepted on ``rbd``, so its completion record
-follows its data. A rebuild that is cancelled before its drain starts, or
-loses a peer, sends no packet and gives its result when the context is
-released.
+follows its data. Die read completions accepted no later than the cycle
+after that beat are taken before the result, and those accepted later are
+taken after it. If an original and its rebuild both complete good within
+those cycles, the record therefore says original. A rebuild that is
+cancelled before its drain starts, or loses a peer, sends no packet and gives
+its result when the context is released.
+
+While the record queue towards ``cst`` is full or close to full, the table
+takes no die read completion and no rebuild result. Rebuild results that wait
+for the table, as they do then, are taken in a free order among themselves.
+An original's good report can wait in the same way for as long as
+``cst_ready`` stays low, so the cancel that it causes can come after the
+rebuild's drain has started. That rebuild then sends its whole packet (see
+`Rebuilt data`_).
 
 Completion status
 -----------------
 
 ``cst_data[31:29]`` gives the record kind. Decision records go ahead of other
 records. Their order otherwise follows the order in which their causes were
-taken.
+taken. Because rebuild results that wait can be taken in a free order (see
+`Race table`_), completion records by rebuild of different tags can leave in
+another order than their packets' last beats.
 
 .. list-table::
    :header-rows: 1
