@@ -126,8 +126,9 @@ Read requests and configuration
      - Page address, the same on every die of the stripe
 
 A read is malformed when ``pchan`` equals ``qchan`` or the target channel is
-``pchan`` or ``qchan``. Its target chunk index x is the data index of the
-target channel.
+``pchan`` or ``qchan``. A malformed read is refused with an error record
+(reason 1), also when its tag is open. The target chunk index x of a read is
+the data index of the target channel.
 
 .. list-table:: Configuration packet (kind 1 write, kind 2 read)
    :header-rows: 1
@@ -251,6 +252,14 @@ its BIST. Otherwise it is answered with an error record (reason 2) and
 nothing starts. Clearing a lane's enable bit stops only new rebuilds in that
 lane. A lane running its BIST takes no rebuild even if it is enabled again.
 
+A context is live from the decision that arms it until the race table has
+taken its result.
+
+A start sets busy and clears done, pass and the fail mask in the lane's
+``BIST_STATUS``. A read of it accepted six cycles after the start, the
+earliest that ``req_ready`` allows, can still return the value from before
+the start, and every later read sees the start.
+
 Die events
 ----------
 
@@ -268,19 +277,21 @@ Die events
    * - 15:8
      - Ignored
 
-A start event records the operation and the current tick as its start time,
-and clears the die's suspend count. A suspend event adds one to the count,
-saturating at 15, and leaves the operation and its start time as they are. An
-event accepted in cycle n is seen by every read accepted in cycle n + 2 or
-later. A read accepted within one cycle of it may or may not see it.
+A start event records the operation, takes the tick counter in the cycle of
+its acceptance as its start time, and clears the die's suspend count. A
+suspend event adds one to the count, saturating at 15, and leaves the
+operation and its start time as they are. An event accepted in cycle n is
+seen by every read accepted in cycle n + 2 or later. A read accepted within
+one cycle of it may or may not see it.
 
 Decision
 --------
 
-For a read to die d, the elapsed time is the tick counter minus d's start
-time (modulo 2^16), and the remaining time is the operation's configured time
-minus the elapsed time, or zero if that is negative. A die is busy when its
-operation is a program or an erase. The decision is the first that applies:
+For a read to die d, the elapsed time is the tick counter two cycles after
+the read's acceptance minus d's start time (modulo 2^16), and the remaining
+time is the operation's configured time minus the elapsed time, or zero if
+that is negative. A die is busy when its operation is a program or an erase.
+The decision is the first that applies:
 
 1. wait, when d is idle or reading, or the remaining time is at most
    ``WAIT_THRESHOLD``;
@@ -387,7 +398,7 @@ Die read completions
    * - 13:9
      - Ignored
    * - 8
-     - gen (kinds 0 to 2)
+     - gen (kinds 0 to 2); ignored for kind 3
    * - 7:0
      - tag (kinds 0 to 2); {lane[2:0], context[1:0], peer[2:0]} of the
        return tag (kind 3)
@@ -470,7 +481,9 @@ another order than their packets' last beats.
 
 Unused bits are 0. With ``cst_ready`` and ``prq_ready`` high, a read's
 decision record leaves within 6 cycles of its acceptance, and its six peer
-requests leave in consecutive cycles, the last within 12 cycles.
+requests leave in consecutive cycles, the last within 12 cycles. A read's
+peer requests and its decision record leave in a free order (with
+``cst_ready`` low, the peer requests leave first).
 
 Rebuilt data
 ------------

@@ -153,7 +153,7 @@ Decisions
 ---------
 
 The Interface leaves the following points open or implies them only. The
-models take them as stated here, and the RTL must do the same.
+models take them as stated here, and the RTL keeps within them.
 
 #. A read that is refused has no original read. The flash scheduler never
    reports a die read completion for it, because the completion would carry
@@ -161,10 +161,12 @@ models take them as stated here, and the RTL must do the same.
 #. The arms and cancels of one lane reach it in the order in which they were
    issued, through one control queue. Out of order, a cancel kills the
    rebuild of a later read of the same tag and generation (case 3).
-#. A cancel must match the context's tag. A context can be released and armed
-   for another tag while the cancelled rebuild's packet still waits on
-   ``rbd``. With the control words in order, the generation check is not
-   needed, but it is kept.
+#. A cancel must match the context's tag. The model allows a context to be
+   released and armed for another tag while the cancelled rebuild's packet
+   still waits on ``rbd``. The RTL arms it later, once the packet's last beat
+   has been accepted (Interface, section "Rebuild lane ports"), and the model
+   covers that order too. With the control words in order, the generation
+   check is not needed, but it is kept.
 #. A drained rebuild gives its result, good or CRC error, when its last beat
    is accepted on ``rbd``. A cancelled or failed rebuild gives it when its
    context is released. If a drained rebuild reported at its release, an

@@ -63,7 +63,7 @@ Units
    * - Status arbiter
      - top
      - Puts decision, completion, register and error records on ``cst``,
-       decision and error records first.
+       decision records first.
    * - Crossbar
      - top (hub)
      - Eight credited channel buffers and a scheduler that gives each lane
