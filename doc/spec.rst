@@ -194,13 +194,51 @@ Cycle budget of a rebuild
    * - Total, against 1,849
      - about 1,820
 
-The margin is about 30 cycles. It assumes that each lane is fed its
-context's pages one after the other at one beat a cycle and that the drain
-finds an output port free. A lane with several contexts open shares its one
-beat a cycle between them, so the per-rebuild time is only met when the
-scheduler feeds a lane's oldest context first. The throughput figure,
-workload cycles times ``LANES`` over rebuilds, is lower, near 1,560 cycles,
-because a drain overlaps the next rebuild's first page.
+The margin is about 30 cycles. It holds when each lane is fed its
+context's pages one after the other at one beat a cycle, and when the drain
+finds an output port free and meets no accumulation in its banks. A lane
+with several contexts open shares its one beat a cycle between them, so the
+per-rebuild time is only met when a lane's oldest context is fed first.
+
+Measured figures depend on how the pages arrive, as the table below shows.
+Lane cycles per rebuild are workload cycles times ``LANES`` over rebuilds.
+The bench run ``grid`` steers each read to a lane of its choice by
+``LANE_ENABLE``, picks each read's P and Q channels from that lane's state,
+and sends every lane's pages on a grid of 256-cycle rounds, so no two lanes
+want one channel at once. The bench run ``workload`` is host traffic. The
+engine chooses lane and context, every channel is busy in exactly one group,
+P and Q lie at random among the other channels, and each channel returns
+its pages in the order of the peer requests, a beat a cycle while it has
+credit. It covers four seeds and three loads (18, 12 and 6 rebuilds live),
+84 rebuilds each, with the throughput counted over the last 71.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``grid``
+     - ``workload``
+   * - Lane cycles per rebuild
+     - 1,736
+     - 1,824 to 2,099 (18 and 12 live)
+   * - Longest rebuild, first peer beat to last drained beat
+     - 1,823
+     - 2,324 to 2,568 (6 live, mean 1,864 to 1,931)
+   * - Share of cycles in which a lane takes a beat
+     -
+     - 69% to 76%
+
+Under host traffic both figures miss the 1,849 cycles. Two causes are seen
+at the ports. A channel's buffer holds six beats and a lane holds its
+channel for a whole page, so a channel whose head page belongs to a lane
+busy on another channel's page stalls with every page behind it, while
+other lanes wait idle (channels stall with a page queued in 29% to 40% of
+channel-cycles, and over 80% of that time some lane takes nothing). With
+both slots kept, any two contexts of a lane share a bank, so a drain that
+meets accumulation alternates bank reads with it. Such drains take up to
+510 cycles, and the lane takes a beat in only 33% to 52% of the cycles in
+which its packet is on ``rbd``.
 
 Floorplan
 ---------

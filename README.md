@@ -41,14 +41,17 @@ tables and the lane-middle straps, to GDS with the patch of cbf2334's flow
 checks on the third's (patch of c333a21: its route's tries in sessions of
 their own, without the strap moves; `runs/rre_top_backend.rst`, sections
 Rebuild on the table views with the lane-middle straps and The patch's route
-in sessions of its own, without the strap moves). The bench, coverage and mutants
-figures come from the sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
+in sessions of its own, without the strap moves). The rebuild time and throughput rows
+come from the top's bench on fd50652 (`signoff run --only design,bench,goals`,
+not recorded; the runs `workload` and `grid`, and the specification, section
+Cycle budget of a rebuild), the other bench, coverage and mutants figures from the
+sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Rebuild, first peer beat to last drained beat | at most 1,849 cycles | 1,823 | bench `workload` |
-| Lane cycles per rebuild (throughput) | at most 1,849 | 1,736 | bench `workload` |
+| Rebuild, first peer beat to last drained beat | at most 1,849 cycles | 2,568 under host traffic with one rebuild live per lane, longest over four seeds (open; 2,324 to 2,568, mean 1,864 to 1,931); 1,823 in the directed run | bench `workload`; `grid` (directed) |
+| Lane cycles per rebuild (throughput) | at most 1,849 | 2,099 under host traffic with two or three rebuilds live per lane, worst over four seeds (open; 1,824 to 2,099); 1,736 in the directed run | bench `workload`; `grid` (directed) |
 | Decision and peer requests after acceptance | at most 12 cycles | 11 | bench `workload`, `burst` |
 | Lane setup at SS and hold at FF, extracted | not negative | +24.6 ps, +3.3 ps, estimates (the memory's only timing view is typical, read at every corner with its cell delays derated by 0.90 early and 1.10 late in `constraints/rre_lane.sdc`) | `signoff run` of the lane |
 | Lane slew at SS | at most 320 ps | 286.8 ps at worst | `signoff run` of the lane |
@@ -110,6 +113,29 @@ SIGNOFF PASS with 27 checks passing and nothing pending
 
 Open:
 
+- Rebuild time and throughput under host traffic (the bench run
+  `workload`: the engine's own lane and context choice, random stripe
+  layouts with every channel busy in one group, pages returned in request
+  order). Over four seeds the longest rebuild with one live per lane takes
+  2,324 to 2,568 cycles and the lane cycles per rebuild with two or three
+  live per lane are 1,824 to 2,099, against 1,849 for both (pending rows
+  `rre_top:goals:bench_rebuild_cycles` and
+  `rre_top:goals:bench_lane_cycles_per_rebuild`). The directed run `grid`,
+  which steers each read to a lane and sends pages on a grid of 256-cycle
+  rounds, meets both (1,823 and 1,736). Two causes are seen at the ports. A
+  channel stalls, with every page behind it, while its head page waits for
+  a lane busy on another channel's page (29% to 40% of channel-cycles). And
+  a drain that shares a bank with accumulation takes up to 510 cycles. A
+  mend would need page buffers per channel in the hub (about 16 memory
+  macros) or a lane that takes pages interleaved, and a drain that reads the
+  last page's write-back data rather than the banks; neither is built.
+- The run `workload` simulates 348,952 cycles against 14,659 before, so
+  sign-off's `gatesim`, `mutants` and `power`, which repeat it on netlists
+  or take their activity from it, will take longer; none of them has run
+  with it yet. Its traffic is below peak (channels stall in 29% to 40% of
+  channel-cycles), so power figures from it read lower than at peak.
+- The bench run `reset` applies a reset of two cycles, shorter than the
+  Interface's least width of four, with the port partners idle.
 - Lane: the clock insertion of 299.3 ps at SS (`lane-final`) is over the
   230 ps of the six-lane split; the flat insertion and skew stand open
   below.
@@ -359,7 +385,8 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 kit in `$FLOW_HOME`, and the
 | `make top-eco` | the top's routed-database repair (clock gate buffers, slew, setup and hold, and a new route), which `top-final` reads |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make flat-clock`, `make ir-maps`, `make targets` | the project's own checks, each with a `-fault` target that must see it fail (`four-state` has two: `four-state-fault` and `four-state-scan-fault`) |
 | `make signoff` | every level to GDS, `signoff run` at both levels (the lane's beside the top's flow) with their figures recorded, and the own checks |
-| `make handoff` | the hand-off views of both levels in `build/handoff` |
+| `make top-views` | the top's abstract LEF and its Liberty views at SS, TT and FF, written as the lane's |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: each level's GDS, database, netlist, SPEF, abstract LEF and Liberty views, the constraints, and the static drop maps of every lane placement from `ir-maps` |
 | `make model` | the Murphi models and the reference model's self-test |
 | `make bench` | the testbench through `signoff` |
 | `make images` | the layout pictures in `runs/` |
