@@ -224,3 +224,23 @@ c333a21,rre_top,patch,pass,,,,,25,,,,2685
 c333a21-dirty,rre_top,retouch,pass,-1301.7,-6508.0,2.0,,,11282.1,0.6528,68372,171
 c333a21-dirty,rre_top,final,pass,0.0,0.0,2.0,,,11282.1,0.6528,68372,548
 c333a21-dirty,rre_top,gds,pass,,,,,,,,,42
+678c435,rre_lane,synth,pass,,,,,,11864.6188,,22846,18
+678c435-dirty,rre_lane,floorplan,pass,,,,,,,0.5299,22847,3
+678c435-dirty,rre_top,synth,pass,,,,,,8157.2184,,49550,28
+678c435-dirty,rre_lane,place,pass,0.0,0.0,11.5,0.0993,,4265.5,0.5452,28395,97
+678c435-dirty,rre_lane,scan,pass,0.0,0.0,11.5,,,4069.2,0.5368,23148,19
+678c435-dirty,rre_lane,cts,pass,0.0,0.0,9.7,,,4481.9,0.5544,27212,143
+9013d0f-dirty,rre_lane,grt,pass,0.0,0.0,10.0,0,,4573.0,0.5583,28297,241
+fd50652-dirty,rre_lane,route,pass,,,,,0,,,,1609
+8d435f1-dirty,rre_lane,eco,pass,,,,,0,,,,2353
+8d435f1-dirty,rre_lane,touch,pass,0.0,0.0,3.3,,,4599.7,0.5595,28649,67
+8d435f1-dirty,rre_lane,final,pass,0.0,0.0,3.3,,,4599.7,0.5595,28649,68
+8d435f1-dirty,rre_lane,gds,pass,,,,,,,,,10
+8d435f1-dirty,rre_lane,views_FF,pass,,,,,,,,,128
+8d435f1-dirty,rre_lane,views_SS,pass,,,,,,,,,128
+8d435f1-dirty,rre_top,floorplan,pass,,,,,,9645.8,0.6446,60709,334
+8d435f1-dirty,rre_top,place,pass,-295.5,-6889.0,22.3,0.193,,10531.3,0.6483,70244,383
+8d435f1-dirty,rre_lane,views_TT,pass,,,,,,,,,130
+8d435f1-dirty,rre_top,scan,pass,0.0,0.0,22.3,,,10061.4,0.6477,55403,65
+8d435f1-dirty,rre_top,tree,pass,,,,,,,,,419
+8d435f1-dirty,rre_top,cts,pass,-21.3,-747.1,-18.7,,,10868.7,0.651,63699,522

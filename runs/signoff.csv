@@ -1,7 +1,7 @@
 name,figure,value
 rre_lane,bench_decision_cycles,11
-rre_lane,bench_lane_cycles_per_rebuild,1736
-rre_lane,bench_rebuild_cycles,1823
+rre_lane,bench_lane_cycles_per_rebuild,2099
+rre_lane,bench_rebuild_cycles,2568
 rre_lane,cell_area_um2,4599.65
 rre_lane,core_area_um2,23446.9
 rre_lane,die_area_um2,24113.2
@@ -9,7 +9,7 @@ rre_lane,excepted_endpoints,0
 rre_lane,exceptions,2
 rre_lane,hold_slack_ns,0.003305
 rre_lane,period_ns,0.909
-rre_lane,power_mw,54.7819
+rre_lane,power_mw,53.4481
 rre_lane,setup_slack_ns,0.024559
 rre_lane,synth_cells,22840
 rre_lane,timed_endpoints,23444
