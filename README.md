@@ -21,7 +21,12 @@ The lane's figures come from its committed flow to GDS (f250288: the
 routed-database repair of 06dbca5 and the threshold-voltage hold touch-up)
 and a full `signoff run --record` of that lane under bb67b16, SIGNOFF PASS
 (`runs/rre_lane_backend.rst`, section The committed flow to its end;
-`runs/rre_lane_signoff_bb67b16.txt`). The top's timing, slew and
+`runs/rre_lane_signoff_bb67b16.txt`). Built again by the same flow from an
+empty build folder on another machine (rows under 9013d0f to 8d435f1), the
+lane repeats every stage's figures, and its recorded sign-off run there,
+with the bench of 8d435f1, is SIGNOFF PASS again with the same timing, IR
+and size figures (`runs/rre_lane_signoff_8d435f1.txt`; power at the new
+workload 53.4 mW against 54.8 mW). The top's timing, slew and
 route rows come from its rebuild on the signed-off lane, repaired again
 from its routed database with 4a22b0c's flow (delay cells at their loads,
 then the threshold-voltage touch-up), then patched and touched up again
@@ -109,7 +114,9 @@ testbench, constraints for both modes at both levels, the lane's flow to GDS
 physical checks (`doc/verification.rst`). The lane, built by its committed
 flow (f250288), is signed off: its full sign-off run under bb67b16 is
 SIGNOFF PASS with 27 checks passing and nothing pending
-(`runs/rre_lane_signoff_bb67b16.txt`).
+(`runs/rre_lane_signoff_bb67b16.txt`), and so is the same flow's lane built
+again from an empty build folder, under 8d435f1
+(`runs/rre_lane_signoff_8d435f1.txt`).
 
 Open:
 
