@@ -22,7 +22,7 @@ case, its severity, the fix, and the run that covers it.
      - high
      - One central switch in the hub, per-lane credits from a lane input
        buffer, registered per-lane buses along the spine.
-     - bench ``workload`` (figures), bench ``interleave``
+     - bench ``grid`` (figures), bench ``interleave``
    * - R2
      - A reused tag stalled the request port for a whole erase while its
        original waited.

@@ -99,6 +99,24 @@ six lane partitions in three columns of two, the hub's logic in the
 channel between the middle and east columns, the spine along the middle
 row, and the ports on the west edge and at the ends of the hub's channel.
 
+## Testbench
+
+The self-checking testbench (`tb/`) checks every port against its models of
+the host, the flash scheduler and the channels. Sign-off runs it once for
+each run below, on the RTL and on the netlists.
+
+| Run | What it drives |
+|---|---|
+| `workload` | host traffic over four seeds: the engine chooses lane and context, stripe layouts are drawn at random with every channel busy in one group, channels return pages in request order; 18, 12 and 6 rebuilds live, 84 each; gives the rebuild time, throughput and decision figures |
+| `grid` | each read steered to a lane by `LANE_ENABLE`, its P and Q chosen from the lane's state and its pages sent on a grid of 256-cycle rounds |
+| `positions` | every target and second busy die |
+| `races`, `races` part 2 | the race table's cases between originals, rebuilds and cancels |
+| `burst` | back-to-back rebuild reads |
+| `random`, seeds 1 and 2 | random backpressure and results |
+| `interleave` | interleaved contexts with pages in request order |
+| `reset` | reset in mid-traffic |
+| `config` | registers, decisions and the memory BIST |
+
 ## State
 
 The RTL of both levels is frozen at 03ef84c (two later changes, F1 and F2
