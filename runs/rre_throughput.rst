@@ -1,0 +1,108 @@
+Rebuild throughput under host traffic
+=====================================
+
+The bench run ``workload`` drives host traffic: the engine chooses lane and
+context, every channel is busy in exactly one group, P and Q lie at random
+among the other channels, and each channel returns its pages in the order of
+the peer requests at a beat a cycle while it has credit. Four seeds run with
+18, 12 and 6 rebuilds live, 84 rebuilds each. On the RTL of e273d22 both
+figures miss the 1,849 cycles of the specification (pending rows
+``rre_top:goals:bench_lane_cycles_per_rebuild`` and
+``rre_top:goals:bench_rebuild_cycles``).
+
+Cause
+-----
+
+Two causes show in the run's own counts at the ports.
+
+Each channel has a buffer of six beats, and a lane holds one channel for a
+whole page. A channel whose head page belongs to a lane busy on another
+channel's page stalls, with every page behind it. Channels stall with a page
+queued in 29% to 40% of channel-cycles, and in over 80% of that time some
+lane takes nothing. Lanes take a beat in 69% to 76% of cycles.
+
+With both slots kept, any two contexts of a lane share a bank. A drain that
+meets accumulation alternates bank reads with it, so such drains take up to
+510 cycles, and the lane takes a beat in only 33% to 52% of the cycles in
+which its packet is on ``rbd``.
+
+Trial mends
+-----------
+
+The options below were tried on RTL only, on the branch ``trial-hub-pages``
+(not merged). Its last state is kept as ``runs/trials/hub_page_slots.patch``
+(the output of ``git diff e273d22 b9828c9``), which applies to e273d22. Each
+cell gives lane cycles per rebuild at 18 and at 12 live, then the longest
+rebuild at 6 live. Macros are 256x128 memory macros as the storage would be
+built; nothing was synthesized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 12 12 12 12 10
+
+   * - Option
+     - Macros
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Runs failing
+   * - RTL of e273d22
+     - 0
+     - 1947, 1824, 2329
+     - 2048, 1927, 2548
+     - 2099, 1911, 2568
+     - 1948, 1885, 2324
+     - none
+   * - Grant to the oldest waiting channel
+     - 0
+     - 1944, 1827, 2330
+     - 1916, 1821, 2330
+     - 1844, 1948, 2331
+     - 2007, 1736, 2318
+     - none
+   * - Two page slots a channel
+     - 32
+     - 1769, 1690, 2068
+     - 1735, 1666, 2073
+     - 1714, 1649, 2323
+     - 1729, 1652, 2062
+     - 3
+   * - Two slots, last page drained from its write-back data
+     - 32
+     - 1691, 1630, 1826
+     - 1669, 1589, 1823
+     - 1714, 1633, 2069
+     - 1713, 1635, 2066
+     - not run in full
+   * - Four slots, one lane reading each pair of slots, last-page drain
+     - 32
+     - 1587, 1483, 1815
+     - 1520, 1500, 1811
+     - 1501, 1564, 1817
+     - 1606, 1504, 1802
+     - 3
+
+The last option meets both figures on the four seeds of the run. On seeds 5
+to 12, which the run does not hold, its longest rebuild reached 2,061
+cycles once (seed 9), where three lanes were ready for the two ``rbd`` ports
+within two cycles and one waited a whole packet. Without the last-page drain
+the same hub gives 2,059 to 2,564, so both parts are needed. The hub part
+keeps the six-beat channel buffers and the channels' credits, adds 4 slots
+of 256 beats behind each channel (32 macros, written on even cycles and read
+on odd ones, hence one lane a pair), and widens ``beat_tag`` by one bit that
+marks a page held whole in the hub.
+
+Three bench runs fail with it (``races``, ``random`` seed 1 and ``reset``).
+Each takes a context's beats to reach its lane within 64 cycles of the last
+peer beat leaving the channels, which a hub that holds pages breaks and
+which the Interface does not state. With pages held, a cancel can still
+stop a rebuild that the bench expects to send its packet, and a failed
+peer's context is released later than the bench expects. The Interface
+would have to say when a cancel stops a packet and when a failed context is
+released, and the bench would follow it.
+
+Not done: the macro wrappers, synthesis, timing and layout of the hub (an
+estimated 45,000 um2 of macros, which do not fit the 109.6 um hub column,
+and about 110 mW more at peak), coverage, mutants and gate-level runs,
+drains that cannot take the last-page path, and the documents.

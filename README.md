@@ -151,9 +151,14 @@ Open:
   channel stalls, with every page behind it, while its head page waits for
   a lane busy on another channel's page (29% to 40% of channel-cycles). And
   a drain that shares a bank with accumulation takes up to 510 cycles. A
-  mend would need page buffers per channel in the hub (about 16 memory
-  macros) or a lane that takes pages interleaved, and a drain that reads the
-  last page's write-back data rather than the banks; neither is built.
+  trial on RTL alone (`runs/rre_throughput.rst`, not merged; its patch is
+  `runs/trials/hub_page_slots.patch`) met both figures on the run's four
+  seeds with four page slots of 256 beats behind each channel (32 memory
+  macros) and a drain of a context's last page from its write-back data
+  (1,483 to 1,606 and 1,802 to 1,817 cycles), but three bench runs fail
+  with it, because they take a context's beats to reach its lane within 64
+  cycles of leaving the channels, which the Interface does not state; on
+  seed 9, outside the run, one rebuild took 2,061 cycles.
 - The run `workload` simulates 348,952 cycles against 14,659 before, so
   sign-off's `gatesim`, `mutants` and `power`, which repeat it on netlists
   or take their activity from it, will take longer; none of them has run
