@@ -244,3 +244,13 @@ fd50652-dirty,rre_lane,route,pass,,,,,0,,,,1609
 8d435f1-dirty,rre_top,scan,pass,0.0,0.0,22.3,,,10061.4,0.6477,55403,65
 8d435f1-dirty,rre_top,tree,pass,,,,,,,,,419
 8d435f1-dirty,rre_top,cts,pass,-21.3,-747.1,-18.7,,,10868.7,0.651,63699,522
+e273d22,rre_top,grt,pass,-22.5,-131.7,-64.2,0,,10893.1,0.6511,63799,865
+e273d22-dirty,rre_top,mend,pass,-31.4,-1282.7,-59.0,0,,11083.5,0.6519,66331,668
+e7aa983-dirty,rre_top,route,pass,,,,,5482,,,,3375
+e7aa983-dirty,rre_top,eco,pass,,,,,48,,,,5609
+e7aa983-dirty,rre_top,touch,pass,-1380.8,-42747.2,2.0,,,11281.6,0.6528,68365,314
+e7aa983-dirty,rre_top,patch,pass,,,,,25,,,,3112
+e7aa983-dirty,rre_top,retouch,pass,0.0,0.0,2.0,,,11282.1,0.6528,68372,181
+e7aa983-dirty,rre_top,final,pass,0.0,0.0,2.0,,,11282.1,0.6528,68372,625
+e7aa983-dirty,rre_top,gds,pass,,,,,,,,,48
+e7aa983-dirty,rre_top,abstract,pass,,,,,,,,,37
