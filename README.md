@@ -46,7 +46,10 @@ tables and the lane-middle straps, to GDS with the patch of cbf2334's flow
 checks on the third's (patch of c333a21: its route's tries in sessions of
 their own, without the strap moves; `runs/rre_top_backend.rst`, sections
 Rebuild on the table views with the lane-middle straps and The patch's route
-in sessions of its own, without the strap moves). The rebuild time and throughput rows
+in sessions of its own, without the strap moves). Built again from an empty
+build folder on another machine, both levels repeated every stage's
+figures to the same final databases (rows under 9013d0f to e7aa983;
+`runs/rre_top_backend.rst`, section Rebuild from an empty build folder). The rebuild time and throughput rows
 come from the top's bench on fd50652 (`signoff run --only design,bench,goals`,
 not recorded; the runs `workload` and `grid`, and the specification, section
 Cycle budget of a rebuild), the other bench, coverage and mutants figures from the
