@@ -254,3 +254,6 @@ e7aa983-dirty,rre_top,retouch,pass,0.0,0.0,2.0,,,11282.1,0.6528,68372,181
 e7aa983-dirty,rre_top,final,pass,0.0,0.0,2.0,,,11282.1,0.6528,68372,625
 e7aa983-dirty,rre_top,gds,pass,,,,,,,,,48
 e7aa983-dirty,rre_top,abstract,pass,,,,,,,,,37
+b994d05,rre_top,views_TT,pass,,,,,,,,,614
+b994d05-dirty,rre_top,views_SS,pass,,,,,,,,,624
+b994d05-dirty,rre_top,views_FF,pass,,,,,,,,,615

@@ -337,7 +337,10 @@ Open:
   from synthesis, 3 hours 20 minutes for the top from its floorplan to GDS
   with the repair and the patch, and 2.5 for the top's sign-off). `make
   signoff` starts the lane's sign-off beside the top's flow. `make
-  handoff` ran on c4f734d's final databases. Of the project's own checks,
+  handoff` ran in full on the final databases of both levels built again
+  from an empty build folder (rows under e7aa983), the top's views (`make
+  top-views`, about 10 minutes a corner) and the IR maps included; its
+  earlier run, on c4f734d's final databases, had no top views. Of the project's own checks,
   `scan-shift` (8 of 8 lane chains, 80 of 80 top chains), `four-state`
   (pass), `targets` (only the top outline misses), `flat-clock` (697.3 ps
   and 128.4 ps, open) and `flat-timing` (setup -113.4 ps at SS, hold -1.3
@@ -351,7 +354,11 @@ Open:
   VSS (`lanes[3]`) flat (pass), and the survey `make lane-pin-slews` 0 of
   1,332 lane input pins over 80 ps at SS (worst 70.5 ps, against 717 over
   on 9a8fb76); on the patch of 2e9bef1 they read the same but for
-  flat-timing (-3.1 ps, -1.2 ps). A sign-off run of some checks on the
+  flat-timing (-3.1 ps, -1.2 ps). On both levels built again from an empty build
+  folder (rows under e7aa983) `scan-shift`, `four-state`, `targets`,
+  `flat-clock` and `flat-timing` read the same as on c333a21, and
+  `ir-maps` passed again (worst 1.500% VDD at `lanes[0]`, 1.505% VSS at
+  `lanes[3]`). A sign-off run of some checks on the
   patch of 2e9bef1 (`--only`, not recorded) had passed `structure`,
   `placement`, `electrical`, `slack`, `corners` and `grid`; `clocks`,
   `levels`, `sdc`, `constrained`, `exceptions` and `macros` had not
