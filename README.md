@@ -164,8 +164,10 @@ Open:
   seed 9, outside the run, one rebuild took 2,061 cycles.
 - The run `workload` simulates 348,952 cycles against 14,659 before, so
   sign-off's `gatesim`, `mutants` and `power`, which repeat it on netlists
-  or take their activity from it, will take longer; none of them has run
-  with it yet. Its traffic is below peak (channels stall in 29% to 40% of
+  or take their activity from it, take longer. The lane's sign-off ran all
+  three with it (PASS), and the top's `gatesim` on its synthesis netlists
+  passed every run (196 s); the top's `gatesim` on the final netlist, its
+  `mutants` at sign-off and its `power` have not run with it. Its traffic is below peak (channels stall in 29% to 40% of
   channel-cycles), so power figures from it read lower than at peak.
 - The bench run `reset` applies a reset of two cycles, shorter than the
   Interface's least width of four, with the port partners idle.
