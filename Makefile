@@ -273,6 +273,9 @@ $(LANE_DIR)/reports/ir.json: $(LANE_DIR)/stamps/ir
 # the top's physical flow
 include flow/top/top.mk
 
+# the top's ECO on its routed database
+include eco/eco.mk
+
 # own checks across the hierarchy
 -include scripts/sim.mk
 -include scripts/checks.mk

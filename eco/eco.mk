@@ -1,0 +1,85 @@
+# The top's ECO. The frozen sources stay as they are, so that make rebuilds
+# the top's database from them. The patches in eco/ go into a copy of rtl/,
+# tb/ and designs/, whose synthesis is what sign-off proves the ECO's final
+# netlist equal to, and eco/bist_status.tcl puts the same change into the
+# routed top before fill. The ECO's route runs in the patch stage's route
+# script, and its fill, extraction and GDS in the top's own scripts, each in
+# the ECO's folder.
+ECO_PATCHES := eco/bist_status.patch
+ECO_SRC := build/eco_src
+ECO_DIR := build/$(TOP)_eco
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES_$(TOP)))
+ECO_DESIGN := $(ECO_DIR)/$(TOP).json
+ECO_START_DB := $(TOP_DIR)/5_5_retouch.odb
+ECO_ROUTE_VARS := LIBS_SS LIBS_FF MACRO_LIBS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER \
+  TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS TOP_PATCH_ROUTE_END_ITER TOP_PATCH_ACCESS_TRIES TOP_PATCH_ACCESS_REACH
+ECO_ENV := $(TOP_ENV) LEVEL_DIR=$(ECO_DIR)
+
+.PHONY: eco eco-src eco-synth eco-route eco-final eco-gds
+eco: eco-gds
+eco-src: $(ECO_DESIGN)
+eco-synth: $(ECO_DIR)/1_synth.v
+eco-route: $(ECO_DIR)/5_4_patch.odb
+eco-final: $(ECO_DIR)/6_final.odb
+eco-gds: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
+
+# patched copy of the sources
+$(ECO_DIR)/stamps/src: FORCE
+	@$(call stamp,$@,$(ECO_PATCHES) eco/design.py $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh)) designs/$(TOP).json)
+
+$(ECO_DESIGN): $(ECO_DIR)/stamps/src
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb designs $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/design.py --source $(ECO_SRC) $(ECO_SRC)/designs/$(TOP).json > $@.new && mv $@.new $@
+
+# synthesis of the patched RTL
+$(ECO_DIR)/stamps/synth: $(ECO_DESIGN) FORCE
+	@$(call stamp,$@,$(ECO_RTL_FILES) flow/synth.tcl,$(call settings,$(SYNTH_VARS)) $(BLACK_BOXES_$(TOP)))
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/synth
+	$(call run_stage,$(TOP)_eco,synth,$(ECO_DIR)/reports/synth_stat.json,\
+	  LEVEL=$(TOP) LEVEL_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" BLACK_BOXES="$(BLACK_BOXES_$(TOP))" \
+	  yosys -c flow/synth.tcl -l $(ECO_DIR)/logs/synth.yosys.log -q)
+
+# The gates on the routed top, then the route in tries of their own as in
+# the patch stage. The top's known stops are those of its own patch, so the
+# ECO starts without any.
+$(ECO_DIR)/stamps/route: $(ECO_START_DB) FORCE
+	@$(call stamp,$@,$< eco/bist_status.tcl flow/lane/common.tcl flow/top/common.tcl flow/top/patch_route.tcl,\
+	  $(call settings,$(ECO_ROUTE_VARS)))
+
+$(ECO_DIR)/5_4_patch.odb: $(ECO_DIR)/stamps/route
+	$(call run_stage,$(TOP)_eco,route,$(ECO_DIR)/reports/5_4_patch.json,\
+	  mkdir -p $(ECO_DIR)/objects && rm -f $(ECO_DIR)/objects/5_4_patch_stops.txt $@ && \
+	  $(ECO_ENV) ECO_START_DB=$(ECO_START_DB) openroad -no_splash -exit eco/bist_status.tcl && \
+	  while true; do \
+	    rc=0; $(ECO_ENV) TOP_PATCH_KNOWN_STOPS= openroad -no_splash -exit flow/top/patch_route.tcl || rc=$$?; \
+	    if [ $$rc -ne 3 ]; then break; fi; \
+	  done && [ $$rc -eq 0 ] && test -f $@)
+
+# fill, extraction and timing, under the name that the final stage reads
+$(ECO_DIR)/stamps/final: $(ECO_DIR)/5_4_patch.odb FORCE
+	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
+	  flow/top/common.tcl flow/top/final.tcl flow/top/clock_report.tcl,$(call settings,$(TOP_FINAL_VARS)))
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/final
+	$(call run_stage,$(TOP)_eco,final,$(ECO_DIR)/reports/6_final.json,\
+	  ln -sfn 5_4_patch.odb $(ECO_DIR)/5_5_retouch.odb && \
+	  $(ECO_ENV) openroad -no_splash -exit flow/top/final.tcl && \
+	  $(ECO_ENV) STAGE=6_final CORNER=SS openroad -no_splash -exit flow/top/clock_report.tcl && \
+	  $(ECO_ENV) STAGE=6_final CORNER=FF openroad -no_splash -exit flow/top/clock_report.tcl)
+
+$(ECO_DIR)/stamps/gds: $(ECO_DIR)/6_final.odb $(TOP_LANE_GDS) FORCE
+	@$(call stamp,$@,$(ECO_DIR)/6_final.def $(LANE_VIEWS)/$(LANE).lef $(TOP_LANE_GDS),\
+	  $(call settings,KLAYOUT_TECH CELL_GDS TOP_GDS_ALLOW_EMPTY))
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/stamps/gds
+	$(call run_stage,$(TOP)_eco,gds,none,\
+	  mkdir -p $(ECO_DIR)/objects && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	    --output $(ECO_DIR)/objects/klayout.lyt --reference-dir $(ECO_DIR) \
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(LANE_VIEWS)/$(LANE).lef && \
+	  GDS_ALLOW_EMPTY="$(TOP_GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(TOP) \
+	    -rd tech_file=$(ECO_DIR)/objects/klayout.lyt -rd layer_map= -rd seal_file= \
+	    -rd in_def=$(ECO_DIR)/6_final.def -rd in_files="$(CELL_GDS) $(TOP_LANE_GDS)" -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py)
