@@ -63,7 +63,7 @@ proc gate {master name inputs} {
     utl::error FLW 92 "no master $master"
   }
   set inst [odb::dbInst_create $block $library_master eco_bist_status_$name]
-  set output [odb::dbNet_create $block eco_bist_status_$name]
+  set output [odb::dbNet_create $block eco_bist_status_${name}_out]
   foreach {pin net} $inputs {
     [$inst findITerm $pin] connect $net
   }
