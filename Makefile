@@ -270,7 +270,8 @@ $(LANE_DIR)/reports/ir.json: $(LANE_DIR)/stamps/ir
 	  LEVEL=$(LANE) LEVEL_DIR=$(LANE_DIR) SDC_FILES="$(LANE_SDC)" RRE_MODE=func CORNER=TT \
 	  openroad -no_splash -exit flow/lane/ir.tcl)
 
-# the top's physical flow
+# the top's physical flow; its views and hand-off come from the ECO's final database
+TOP_VIEW_SOURCE := build/$(TOP)_eco
 include flow/top/top.mk
 
 # the top's ECO on its routed database
@@ -283,8 +284,8 @@ include eco/eco.mk
 model:
 	$(MAKE) -C model
 
-bench:
-	signoff run signoff/$(TOP).toml --only design,bench --out build/signoff_runs/bench
+bench: eco-src
+	signoff run signoff/$(TOP)_eco.toml --only design,bench --out build/signoff_runs/bench
 
 # The full sign-off: every level to GDS, the command at both levels and the
 # project's own checks. The lane's sign-off runs in the background beside the
@@ -305,11 +306,11 @@ signoff:
 	else \
 	  failed="$$failed $(LANE)-flow"; echo 1 > $(SIGNOFF_DIR)/$(LANE).rc; \
 	fi; \
-	$(MAKE) top-gds || failed="$$failed $(TOP)-flow"; \
+	$(MAKE) top-gds eco-gds || failed="$$failed $(TOP)-flow"; \
 	wait; tail -n 3 $(SIGNOFF_DIR)/$(LANE).log || true; \
 	[ "$$(cat $(SIGNOFF_DIR)/$(LANE).rc)" = 0 ] || failed="$$failed $(LANE)"; \
 	if [ -z "$$(echo $$failed | grep -o flow)" ]; then \
-	  signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_DIR)/$(TOP) || failed="$$failed $(TOP)"; \
+	  signoff run signoff/$(TOP)_eco.toml --record -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_DIR)/$(TOP) || failed="$$failed $(TOP)"; \
 	else \
 	  failed="$$failed $(TOP)"; \
 	fi; \
@@ -325,24 +326,28 @@ HANDOFF_DIR := build/handoff
 HANDOFF_FILES := $(LANE_DIR)/6_final.gds $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef \
   $(LANE_DIR)/views/$(LANE).lef $(foreach corner,$(CORNERS),$(LANE_DIR)/views/$(LANE)_$(corner).lib) \
   $(LANE_DIR)/views/$(LANE)_SS.sdc \
-  $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef \
+  $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef \
   $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
   $(TOP_VIEWS)/$(TOP)_SS.sdc
 
-handoff: lane-views $(LANE_DIR)/6_final.gds top-gds top-views
+handoff: lane-views $(LANE_DIR)/6_final.gds eco-gds top-views
 	$(MAKE) ir-maps
 	@mkdir -p $(HANDOFF_DIR)/$(LANE) $(HANDOFF_DIR)/$(TOP)/ir_maps
 	cp $(filter $(LANE_DIR)/%,$(HANDOFF_FILES)) $(HANDOFF_DIR)/$(LANE)/
-	cp $(filter $(TOP_DIR)/%,$(HANDOFF_FILES)) $(HANDOFF_DIR)/$(TOP)/
+	cp $(filter $(ECO_DIR)/%,$(HANDOFF_FILES)) $(HANDOFF_DIR)/$(TOP)/
 	cp $(CHECK_IR_DIR)/maps/*.png $(CHECKS_DIR)/ir_maps.json $(HANDOFF_DIR)/$(TOP)/ir_maps/
 	cp constraints/*.sdc $(HANDOFF_DIR)/
 
-# continuous integration: function at both levels, the lane through placement, early sign-off
-# of both levels' constraints, and the floorplan and scan targets
+# continuous integration: function at both levels (the top as delivered, with its ECO, and the
+# frozen top's bench), the lane through placement, early sign-off of both levels' constraints,
+# and the floorplan and scan targets
 ci:
 	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/ci_$(LANE)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/ci_$(TOP)
-	$(MAKE) lane-place top-synth
+	$(MAKE) eco-src
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff_runs/ci_$(TOP)
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_runs/ci_$(TOP)_frozen
+	$(MAKE) lane-place top-synth eco-synth
 	signoff run signoff/$(LANE).toml --early $(LANE_DIR)/3_place.odb --out build/signoff_runs/ci_$(LANE)_early
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/1_synth.v --out build/signoff_runs/ci_$(TOP)_early
+	signoff run signoff/$(TOP)_eco.toml --early $(ECO_DIR)/1_synth.v --out build/signoff_runs/ci_$(TOP)_eco_early
 	openroad -python -no_splash -exit scripts/check_targets.py $(LANE_DIR)/3_place.odb flow/config.mk

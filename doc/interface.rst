@@ -256,9 +256,7 @@ A context is live from the decision that arms it until the race table has
 taken its result.
 
 A start sets busy and clears done, pass and the fail mask in the lane's
-``BIST_STATUS``. A read of it accepted six cycles after the start, the
-earliest that ``req_ready`` allows, can still return the value from before
-the start, and every later read sees the start.
+``BIST_STATUS``.
 
 Die events
 ----------

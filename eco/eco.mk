@@ -83,3 +83,9 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/stamps/gds
 	    -rd tech_file=$(ECO_DIR)/objects/klayout.lyt -rd layer_map= -rd seal_file= \
 	    -rd in_def=$(ECO_DIR)/6_final.def -rd in_files="$(CELL_GDS) $(TOP_LANE_GDS)" -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# the own checks judge the top as delivered
+CHECK_TOP_DB ?= $(ECO_DIR)/6_final.odb
+CHECK_TOP_NETLIST ?= $(ECO_DIR)/6_final.v
+CHECK_TOP_SPEF ?= $(ECO_DIR)/6_final.spef
+SIM_TOP_NETLIST ?= $(ECO_DIR)/6_final.v

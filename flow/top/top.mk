@@ -449,30 +449,31 @@ ir-layers:
 # each corner the view's constraints and one view for each input transition,
 # each in an OpenROAD session of its own, merged into tables over the
 # transition. The lane's view of the same corner stands beside the memory's.
-TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_SOURCE ?= $(TOP_DIR)
+TOP_VIEWS := $(TOP_VIEW_SOURCE)/views
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
 
-$(TOP_DIR)/stamps/abstract: $(TOP_DIR)/6_final.odb FORCE
+$(TOP_VIEW_SOURCE)/stamps/abstract: $(TOP_VIEW_SOURCE)/6_final.odb FORCE
 	@$(call stamp,$@,$< flow/lane/abstract.tcl)
 
-$(TOP_VIEWS)/$(TOP).lef: $(TOP_DIR)/stamps/abstract
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEW_SOURCE)/stamps/abstract
 	@mkdir -p $(@D)
 	$(call run_stage,$(TOP),abstract,none,\
-	  LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) openroad -no_splash -exit flow/lane/abstract.tcl)
+	  LEVEL=$(TOP) LEVEL_DIR=$(TOP_VIEW_SOURCE) openroad -no_splash -exit flow/lane/abstract.tcl)
 
-$(TOP_DIR)/stamps/views_%: $(TOP_DIR)/6_final.odb $(LANE_VIEWS)/$(LANE)_%.lib FORCE
-	@$(call stamp,$@,$< $(TOP_DIR)/6_final.spef $(LANE_VIEWS)/$(LANE)_$*.lib $(TOP_SDC) flow/lane/view_sdc.tcl \
+$(TOP_VIEW_SOURCE)/stamps/views_%: $(TOP_VIEW_SOURCE)/6_final.odb $(LANE_VIEWS)/$(LANE)_%.lib FORCE
+	@$(call stamp,$@,$< $(TOP_VIEW_SOURCE)/6_final.spef $(LANE_VIEWS)/$(LANE)_$*.lib $(TOP_SDC) flow/lane/view_sdc.tcl \
 	  flow/lane/timing_model.tcl flow/lane/view_merge.py flow/liberty.tcl,\
 	  $(call settings,LIBS_$* MACRO_LIBS CLOCK_PORT VIEW_SLEWS_PS VIEW_PIN_SLEW_PS))
 
-$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_DIR)/stamps/views_%
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEW_SOURCE)/stamps/views_%
 	@mkdir -p $(@D)
 	$(call run_stage,$(TOP),views_$*,none,\
-	  $(TOP_ENV) MACRO_LIBS="$(MACRO_LIBS) $(LANE_VIEWS)/$(LANE)_$*.lib" CORNER=$* \
+	  $(TOP_ENV) LEVEL_DIR=$(TOP_VIEW_SOURCE) MACRO_LIBS="$(MACRO_LIBS) $(LANE_VIEWS)/$(LANE)_$*.lib" CORNER=$* \
 	  openroad -no_splash -exit flow/lane/view_sdc.tcl && \
 	  for slew in $(VIEW_SLEWS_PS); do \
-	    LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) MACRO_LIBS="$(MACRO_LIBS) $(LANE_VIEWS)/$(LANE)_$*.lib" \
+	    LEVEL=$(TOP) LEVEL_DIR=$(TOP_VIEW_SOURCE) MACRO_LIBS="$(MACRO_LIBS) $(LANE_VIEWS)/$(LANE)_$*.lib" \
 	    CORNER=$* VIEW_SLEW_PS=$$slew openroad -no_splash -exit flow/lane/timing_model.tcl || exit 1; \
 	  done && \
 	  python3 flow/lane/view_merge.py --clock $(CLOCK_PORT) --limit $(VIEW_PIN_SLEW_PS) --slews $(VIEW_SLEWS_PS) \
