@@ -12,7 +12,8 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES_$(TOP)))
 ECO_DESIGN := $(ECO_DIR)/$(TOP).json
 ECO_START_DB := $(TOP_DIR)/5_5_retouch.odb
 ECO_ROUTE_VARS := LIBS_SS LIBS_FF MACRO_LIBS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER \
-  TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS TOP_PATCH_ROUTE_END_ITER TOP_PATCH_ACCESS_TRIES TOP_PATCH_ACCESS_REACH
+  TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS TOP_PATCH_ROUTE_END_ITER TOP_PATCH_ACCESS_TRIES TOP_PATCH_ACCESS_REACH \
+  TOP_PATCH_KNOWN_STOPS
 ECO_ENV := $(TOP_ENV) LEVEL_DIR=$(ECO_DIR)
 
 .PHONY: eco eco-src eco-synth eco-route eco-final eco-gds
@@ -42,8 +43,9 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/synth
 	  yosys -c flow/synth.tcl -l $(ECO_DIR)/logs/synth.yosys.log -q)
 
 # The gates on the routed top, then the route in tries of their own as in
-# the patch stage. The top's known stops are those of its own patch, so the
-# ECO starts without any.
+# the patch stage. Its first try on this database stopped at one of the
+# patch's known stops (DRT-1231), so it clears around all of them first, as
+# the patch does.
 $(ECO_DIR)/stamps/route: $(ECO_START_DB) FORCE
 	@$(call stamp,$@,$< eco/bist_status.tcl flow/lane/common.tcl flow/top/common.tcl flow/top/patch_route.tcl,\
 	  $(call settings,$(ECO_ROUTE_VARS)))
@@ -53,7 +55,7 @@ $(ECO_DIR)/5_4_patch.odb: $(ECO_DIR)/stamps/route
 	  mkdir -p $(ECO_DIR)/objects && rm -f $(ECO_DIR)/objects/5_4_patch_stops.txt $@ && \
 	  $(ECO_ENV) ECO_START_DB=$(ECO_START_DB) openroad -no_splash -exit eco/bist_status.tcl && \
 	  while true; do \
-	    rc=0; $(ECO_ENV) TOP_PATCH_KNOWN_STOPS= openroad -no_splash -exit flow/top/patch_route.tcl || rc=$$?; \
+	    rc=0; $(ECO_ENV) openroad -no_splash -exit flow/top/patch_route.tcl || rc=$$?; \
 	    if [ $$rc -ne 3 ]; then break; fi; \
 	  done && [ $$rc -eq 0 ] && test -f $@)
 
