@@ -1,5 +1,3 @@
-diff --git a/designs/rre_top.json b/designs/rre_top.json
-index 80a145d..1b99a02 100644
 --- a/designs/rre_top.json
 +++ b/designs/rre_top.json
 @@ -65,7 +65,8 @@
@@ -12,11 +10,9 @@ index 80a145d..1b99a02 100644
      ]
    },
    "spec": "doc/spec.rst",
-diff --git a/rtl/rre_registers.sv b/rtl/rre_registers.sv
-index 7fded15..24f4731 100644
 --- a/rtl/rre_registers.sv
 +++ b/rtl/rre_registers.sv
-@@ -86,10 +86,12 @@ module rre_registers
+@@ -86,10 +86,12 @@
          if (32'(address_lane) < LANES) begin
            if (request_address[7:3] == REG_BIST_STATUS[7:3]) begin
              register_known = 1'b1;
@@ -33,7 +29,7 @@ index 7fded15..24f4731 100644
            end
            if (request_address[7:3] == REG_DROP_COUNT[7:3]) begin
              register_known = 1'b1;
-@@ -137,8 +139,9 @@ module rre_registers
+@@ -137,8 +139,9 @@
    end
  
    // bist start and running lanes
@@ -45,11 +41,9 @@ index 7fded15..24f4731 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        bist_valid <= 1'b0;
-diff --git a/tb/rre_tb.sv b/tb/rre_tb.sv
-index a690892..7940b75 100644
 --- a/tb/rre_tb.sv
 +++ b/tb/rre_tb.sv
-@@ -1971,6 +1971,7 @@ module rre_tb;
+@@ -1971,6 +1971,7 @@
        "positions": cycle_limit = 60000;
        "random": cycle_limit = 60000;
        "workload": cycle_limit = 500000;
@@ -57,7 +51,7 @@ index a690892..7940b75 100644
        default: cycle_limit = 40000;
      endcase
      build_tables();
-@@ -1988,6 +1989,7 @@ module rre_tb;
+@@ -1988,6 +1989,7 @@
        "interleave": test_interleave();
        "reset": test_reset();
        "config": test_config();
@@ -65,11 +59,9 @@ index a690892..7940b75 100644
        default: fail($sformatf("no test named %s", test_name));
      endcase
      final_checks();
-diff --git a/tb/rre_tb_tests.svh b/tb/rre_tb_tests.svh
-index 773c55f..1db081f 100644
 --- a/tb/rre_tb_tests.svh
 +++ b/tb/rre_tb_tests.svh
-@@ -1628,3 +1628,85 @@
+@@ -1647,3 +1647,85 @@
      check_bist_time(all_lanes);
      write_register(REG_LANE_ENABLE, all_lanes);
    endtask

@@ -83,3 +83,9 @@ sim-netlists:
 	  openroad -no_splash -exit scripts/sim/write_netlist.tcl > $(SIM_DIR)/netlists/rre_lane.log 2>&1
 	SIM_ODB=$(SIM_TOP_ODB) SIM_NETLIST=$(SIM_DIR)/netlists/rre_top.v \
 	  openroad -no_splash -exit scripts/sim/write_netlist.tcl > $(SIM_DIR)/netlists/rre_top.log 2>&1
+
+# rebuild time and throughput of the workload run over many seeds, each seed in a bench run of its own
+WORKLOAD_SEEDS ?= 5000
+.PHONY: workload-sweep
+workload-sweep:
+	python3 scripts/sim/workload_sweep.py --first 1 --count $(WORKLOAD_SEEDS) --out runs/workload_seeds.csv

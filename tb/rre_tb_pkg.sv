@@ -22,6 +22,9 @@ package rre_tb_pkg;
   parameter int LOAD_REBUILDS = 84;
   parameter int WARMUP_REBUILDS = 13;
 
+  // workload watchdog per seed in runs of more than four seeds, where one seed takes about 90,000 cycles
+  parameter int WORKLOAD_SEED_CYCLES = 125000;
+
   // original read plans
   parameter int ORIGINAL_HOLD = 0;
   parameter int ORIGINAL_DELAY = 1;

@@ -195,11 +195,17 @@
              percent(starved, measured_cycles * LANES),
              percent(channel_stall_cycles, measured_cycles * 8), percent(stall_idle_cycles, channel_stall_cycles),
              drain_total / LOAD_REBUILDS, drain_longest);
+    $display("WORKLOAD seed %0d load %0d lane_cycles %0d longest %0d mean %0d over_1849 %0d",
+             seed, load, lane_cycles, longest, rebuild_total / LOAD_REBUILDS, over);
   endtask
 
-  // host traffic over four seeds, with every context, two per lane and one per lane outstanding
+  // Host traffic over +seed_count seeds from +first_seed (seeds 1 to 4 unless given), with every
+  // context, two per lane and one per lane outstanding. The seeds run one after another on the same
+  // engine, so a seed's figures depend on the seeds run before it.
   task automatic test_workload();
-    int seeds [4] = '{1, 2, 3, 4};
+    int first_seed;
+    int seed_count;
+    int seeds [$];
     int loads [3];
     int number;
     int lane_cycles;
@@ -208,6 +214,19 @@
     int lane_best;
     int rebuild_worst;
     int rebuild_best;
+
+    // seeds and watchdog
+    if (!$value$plusargs("first_seed=%d", first_seed))
+      first_seed = 1;
+    if (!$value$plusargs("seed_count=%d", seed_count))
+      seed_count = 4;
+    if (seed_count < 1) begin
+      fail($sformatf("workload: +seed_count=%0d, at least one seed is needed", seed_count));
+      return;
+    end
+    for (int s = 0; s < seed_count; s++)
+      seeds.push_back(first_seed + s);
+    cycle_limit = max_of(cycle_limit, WORKLOAD_SEED_CYCLES * seed_count);
 
     set_traffic(100, 100, 100, 0, 0, 0, POLICY_IN_ORDER);
     write_register(REG_T_PROGRAM, 16'hFFFF);
