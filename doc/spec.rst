@@ -209,8 +209,12 @@ want one channel at once. The bench run ``workload`` is host traffic. The
 engine chooses lane and context, every channel is busy in exactly one group,
 P and Q lie at random among the other channels, and each channel returns
 its pages in the order of the peer requests, a beat a cycle while it has
-credit. It covers four seeds and three loads (18, 12 and 6 rebuilds live),
-84 rebuilds each, with the throughput counted over the last 71.
+credit. Each seed runs three loads (18, 12 and 6 rebuilds live), 84
+rebuilds each, with the throughput counted over the last 71. The bench runs
+seeds 1 to 4 one after another on the same engine. Because a seed's figures
+depend on the seeds run before it, the bounds below come from seeds 1 to
+5,000, each in a bench run of its own (``make workload-sweep``). Each bound
+stands above the largest figure of those seeds by the margin given.
 
 .. list-table::
    :header-rows: 1
@@ -221,15 +225,19 @@ credit. It covers four seeds and three loads (18, 12 and 6 rebuilds live),
      - ``workload``
    * - Lane cycles per rebuild
      - 1,736
-     - 1,824 to 2,099 (18 and 12 live)
+     - at most 2,450 (18 and 12 live; largest 2,377, margin 73, 99th percentile 2,269)
    * - Longest rebuild, first peer beat to last drained beat
      - 1,823
-     - 2,324 to 2,568 (6 live, mean 1,864 to 1,931)
+     - at most 3,300 (6 live; largest 3,098, margin 202, 99th percentile 2,842)
    * - Share of cycles in which a lane takes a beat
      -
-     - 69% to 76%
+     - 69% to 76% (seeds 1 to 4)
 
-Under host traffic both figures miss the 1,849 cycles. Two causes are seen
+The longest rebuilds fall in bands about one page (256 cycles) apart. The
+highest band reached, by 18 of the 5,000 seeds, peaks at 3,098 cycles, and
+the next would lie near 3,354.
+
+Under host traffic both bounds miss the 1,849 cycles. Two causes are seen
 at the ports. A channel's buffer holds six beats and a lane holds its
 channel for a whole page, so a channel whose head page belongs to a lane
 busy on another channel's page stalls with every page behind it, while

@@ -106,3 +106,98 @@ Not done: the macro wrappers, synthesis, timing and layout of the hub (an
 estimated 45,000 um2 of macros, which do not fit the 109.6 um hub column,
 and about 110 mW more at peak), coverage, mutants and gate-level runs,
 drains that cannot take the last-page path, and the documents.
+
+Bounds over 5,000 seeds
+-----------------------
+
+The four seeds of the bench run gave 1,824 to 2,099 lane cycles per rebuild
+and a longest rebuild of 2,324 to 2,568 cycles. Twenty other seeds of the
+same traffic went to 2,301 and 2,835, so those figures were samples, not
+bounds. The workload run now takes ``+first_seed`` and ``+seed_count`` and
+prints one ``WORKLOAD`` line for each seed and load, and ``make
+workload-sweep`` (``scripts/sim/workload_sweep.py``) runs seeds 1 to 5,000,
+each in a bench run of its own on Verilator, four at a time, into
+``runs/workload_seeds.csv``. The run on b09e468's bench took 3,132 s.
+
+A seed's figures depend on the seeds run before it on the same engine,
+since nothing is reset between seeds. Seed 4 gives 1,948 lane cycles at
+load 18 after seeds 1 to 3 in one run and 2,207 alone, and seed 2 gives
+2,048 in the run and 1,903 alone. The sweep therefore runs each seed alone.
+
+.. list-table:: seeds 1 to 5,000, each alone
+   :header-rows: 1
+
+   * - Load
+     - Figure
+     - Median
+     - 99th percentile
+     - Largest (seed)
+   * - 18
+     - lane cycles per rebuild
+     - 2,056
+     - 2,269
+     - 2,377 (4812)
+   * - 12
+     - lane cycles per rebuild
+     - 1,883
+     - 2,033
+     - 2,127 (3391)
+   * - 6
+     - longest rebuild
+     - 2,329
+     - 2,842
+     - 3,098 (1977)
+   * - 6
+     - mean rebuild
+     - 1,889
+     - 1,942
+     - 1,978 (34)
+
+.. list-table:: largest figure over the first N seeds
+   :header-rows: 1
+
+   * - Figure
+     - 20
+     - 100
+     - 500
+     - 1,000
+     - 2,000
+     - 5,000
+   * - lane cycles per rebuild, load 18
+     - 2,214
+     - 2,262
+     - 2,375
+     - 2,375
+     - 2,375
+     - 2,377
+   * - lane cycles per rebuild, load 12
+     - 1,993
+     - 2,060
+     - 2,076
+     - 2,076
+     - 2,076
+     - 2,127
+   * - longest rebuild, load 6
+     - 2,849
+     - 2,849
+     - 2,849
+     - 3,089
+     - 3,098
+     - 3,098
+
+The load 18 figure has flattened since 500 seeds. The longest rebuilds fall
+in bands about a page (256 cycles) apart. The seeds split 342, 2,919,
+1,463, 258 and 18 over the bands up to 2,201, 2,457, 2,713, 2,969 and
+3,225 cycles, and none reached the next band, near 3,354. The documents
+therefore give the figures as bounds with a margin over the largest
+measured: lane cycles per rebuild at most 2,450 (73 cycles above 2,377) and
+the longest rebuild at most 3,300 (202 above 3,098, below the next band).
+Both stay open against 1,849, with the causes above. A sample of 5,000
+seeds bounds nothing that it did not draw. A seed that reaches the next
+band of the longest rebuild would exceed 3,300.
+
+The sweep fails, writes no table and exits 1 on a seed run that is
+killed, runs over its time, fails a check, or prints a malformed or missing
+``WORKLOAD`` line. Each case was seen once on a bad input: a bench process
+killed by signal 9, a bench copy printing ``lane_cycles 1947.0``, the same
+copy printing no line, and a time-out of 1 s.

@@ -50,16 +50,16 @@ in sessions of its own, without the strap moves). Built again from an empty
 build folder on another machine, both levels repeated every stage's
 figures to the same final databases (rows under 9013d0f to e7aa983;
 `runs/rre_top_backend.rst`, section Rebuild from an empty build folder). The rebuild time and throughput rows
-come from the top's bench on fd50652 (`signoff run --only design,bench,goals`,
-not recorded; the runs `workload` and `grid`, and the specification, section
-Cycle budget of a rebuild), the other bench, coverage and mutants figures from the
+come from `make workload-sweep` on b09e468 (seeds 1 to 5,000 of the run
+`workload`, each in a bench run of its own) and the run `grid` of the top's
+bench on fd50652 (the specification, section Cycle budget of a rebuild), the other bench, coverage and mutants figures from the
 sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Rebuild, first peer beat to last drained beat | at most 1,849 cycles | 2,568 under host traffic with one rebuild live per lane, longest over four seeds (open; 2,324 to 2,568, mean 1,864 to 1,931); 1,823 in the directed run | bench `workload`; `grid` (directed) |
-| Lane cycles per rebuild (throughput) | at most 1,849 | 2,099 under host traffic with two or three rebuilds live per lane, worst over four seeds (open; 1,824 to 2,099); 1,736 in the directed run | bench `workload`; `grid` (directed) |
+| Rebuild, first peer beat to last drained beat | at most 1,849 cycles | at most 3,300 under host traffic with one rebuild live per lane (open; largest over 5,000 seeds 3,098, margin 202); 1,823 in the directed run | `make workload-sweep` (bench `workload`, each seed alone); `grid` (directed) |
+| Lane cycles per rebuild (throughput) | at most 1,849 | at most 2,450 under host traffic with two or three rebuilds live per lane (open; largest over 5,000 seeds 2,377, margin 73); 1,736 in the directed run | `make workload-sweep` (bench `workload`, each seed alone); `grid` (directed) |
 | Decision and peer requests after acceptance | at most 12 cycles | 11 | bench `workload`, `burst` |
 | Lane setup at SS and hold at FF, extracted | not negative | +24.6 ps, +3.3 ps, estimates (the memory's only timing view is typical, read at every corner with its cell delays derated by 0.90 early and 1.10 late in `constraints/rre_lane.sdc`) | `signoff run` of the lane |
 | Lane slew at SS | at most 320 ps | 286.8 ps at worst | `signoff run` of the lane |
@@ -110,7 +110,7 @@ each run below, on the RTL and on the netlists.
 
 | Run | What it drives |
 |---|---|
-| `workload` | host traffic over four seeds: the engine chooses lane and context, stripe layouts are drawn at random with every channel busy in one group, channels return pages in request order; 18, 12 and 6 rebuilds live, 84 each; gives the rebuild time, throughput and decision figures |
+| `workload` | host traffic, seeds 1 to 4 one after another (`+first_seed` and `+seed_count` choose others): the engine chooses lane and context, stripe layouts are drawn at random with every channel busy in one group, channels return pages in request order; 18, 12 and 6 rebuilds live, 84 each; gives the rebuild time, throughput and decision figures |
 | `grid` | each read steered to a lane by `LANE_ENABLE`, its P and Q chosen from the lane's state and its pages sent on a grid of 256-cycle rounds |
 | `positions` | every target and second busy die |
 | `races`, `races` part 2 | the race table's cases between originals, rebuilds and cancels |
@@ -119,6 +119,10 @@ each run below, on the RTL and on the netlists.
 | `interleave` | interleaved contexts with pages in request order |
 | `reset` | reset in mid-traffic |
 | `config` | registers, decisions and the memory BIST |
+| `bist_status` | a BIST start for a disabled idle lane with a rebuild in another lane cancelled at each offset from ten cycles before the start to ten after, each followed by a `BIST_STATUS` read at the least spacing (in the ECO's copy of the bench) |
+
+The top's bench holds twelve runs, the most that sign-off takes, so a
+new case has to join an existing run.
 
 ## State
 
@@ -144,11 +148,15 @@ Open:
 - Rebuild time and throughput under host traffic (the bench run
   `workload`: the engine's own lane and context choice, random stripe
   layouts with every channel busy in one group, pages returned in request
-  order). Over four seeds the longest rebuild with one live per lane takes
-  2,324 to 2,568 cycles and the lane cycles per rebuild with two or three
-  live per lane are 1,824 to 2,099, against 1,849 for both (pending rows
+  order). Over seeds 1 to 5,000, each in a bench run of its own (`make
+  workload-sweep`, `runs/workload_seeds.csv`), the longest rebuild with one
+  live per lane stays at most 3,300 cycles (largest 3,098, margin 202) and
+  the lane cycles per rebuild with two or three live per lane at most 2,450
+  (largest 2,377, margin 73), against 1,849 for both (pending rows
   `rre_top:goals:bench_rebuild_cycles` and
-  `rre_top:goals:bench_lane_cycles_per_rebuild`). The directed run `grid`,
+  `rre_top:goals:bench_lane_cycles_per_rebuild`). A seed's figures depend on
+  the seeds run before it on the same engine, so the bench's own run of
+  seeds 1 to 4 gives other figures than those seeds alone. The directed run `grid`,
   which steers each read to a lane and sends pages on a grid of 256-cycle
   rounds, meets both (1,823 and 1,736). Two causes are seen at the ports. A
   channel stalls, with every page behind it, while its head page waits for
@@ -418,7 +426,8 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 kit in `$FLOW_HOME`, and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at both levels, the lane through placement, early sign-off of both levels, and the floorplan and scan target check |
+| `make ci` | the test command: lock, design, bench, mutants and coverage of the lane and of the top as delivered (with its ECO), the frozen top's bench, the lane through placement, early sign-off of both levels, and the floorplan and scan target check |
+| `make eco` | the top's ECO: the patches in `eco/` applied to a copy of `rtl/`, `tb/` and `designs/` in `build/eco_src`, its synthesis, and `eco/bist_status.tcl` on the frozen top's routed database, then fill, extraction and GDS in `build/rre_top_eco` |
 | `make lane-place`, `make top-place` | a level's flow up to the stage named |
 | `make lane-ir`, `make top-ir` | a level's trial static IR drop |
 | `make lane-scan`, `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-eco`, `make lane-touch`, `make lane-final` | the lane's scan chains, clock tree, global and detailed route, routed-database repair, hold touch-up, fill and extraction |
