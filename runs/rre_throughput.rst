@@ -111,9 +111,9 @@ Bounds over 5,000 seeds
 -----------------------
 
 The four seeds of the bench run gave 1,824 to 2,099 lane cycles per rebuild
-and a longest rebuild of 2,324 to 2,568 cycles. Twenty other seeds of the
-same traffic went to 2,301 and 2,835, so those figures were samples, not
-bounds. The workload run now takes ``+first_seed`` and ``+seed_count`` and
+and a longest rebuild of 2,324 to 2,568 cycles. Run alone, the first
+twenty seeds of the sweep below already reach 2,214 and 2,849, so those
+figures were samples, not bounds. The workload run now takes ``+first_seed`` and ``+seed_count`` and
 prints one ``WORKLOAD`` line for each seed and load, and ``make
 workload-sweep`` (``scripts/sim/workload_sweep.py``) runs seeds 1 to 5,000,
 each in a bench run of its own on Verilator, four at a time, into

@@ -257,3 +257,5 @@ e7aa983-dirty,rre_top,abstract,pass,,,,,,,,,37
 b994d05,rre_top,views_TT,pass,,,,,,,,,614
 b994d05-dirty,rre_top,views_SS,pass,,,,,,,,,624
 b994d05-dirty,rre_top,views_FF,pass,,,,,,,,,615
+9de77d9-dirty,rre_top_eco,synth,pass,,,,,,8156.8393,,49603,54
+275d7b8-dirty,rre_top_eco,route,fail,,,,,,,,,2820
