@@ -12,7 +12,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES_$(TOP)))
 ECO_DESIGN := $(ECO_DIR)/$(TOP).json
 ECO_START_DB := $(TOP_DIR)/5_5_retouch.odb
 ECO_ROUTE_VARS := LIBS_SS LIBS_FF MACRO_LIBS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER \
-  TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS TOP_PATCH_ROUTE_END_ITER TOP_PATCH_ACCESS_TRIES TOP_PATCH_ACCESS_REACH \
+  TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS ECO_ROUTE_END_ITER TOP_PATCH_ACCESS_TRIES TOP_PATCH_ACCESS_REACH \
   TOP_PATCH_KNOWN_STOPS
 ECO_ENV := $(TOP_ENV) LEVEL_DIR=$(ECO_DIR)
 
@@ -45,7 +45,11 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/synth
 # The gates on the routed top, then the route in tries of their own as in
 # the patch stage. Its first try on this database stopped at one of the
 # patch's known stops (DRT-1231), so it clears around all of them first, as
-# the patch does.
+# the patch does. The route ends one iteration before the patch's: on this
+# database the patch's last iteration, a stubborn-tiles one, grew past
+# 43 GB and was stopped by the memory guard at 30 violations, the count that
+# the iteration before it had left.
+export ECO_ROUTE_END_ITER := 4
 $(ECO_DIR)/stamps/route: $(ECO_START_DB) FORCE
 	@$(call stamp,$@,$< eco/bist_status.tcl flow/lane/common.tcl flow/top/common.tcl flow/top/patch_route.tcl,\
 	  $(call settings,$(ECO_ROUTE_VARS)))
@@ -55,7 +59,7 @@ $(ECO_DIR)/5_4_patch.odb: $(ECO_DIR)/stamps/route
 	  mkdir -p $(ECO_DIR)/objects && rm -f $(ECO_DIR)/objects/5_4_patch_stops.txt $@ && \
 	  $(ECO_ENV) ECO_START_DB=$(ECO_START_DB) openroad -no_splash -exit eco/bist_status.tcl && \
 	  while true; do \
-	    rc=0; $(ECO_ENV) openroad -no_splash -exit flow/top/patch_route.tcl || rc=$$?; \
+	    rc=0; $(ECO_ENV) TOP_PATCH_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) openroad -no_splash -exit flow/top/patch_route.tcl || rc=$$?; \
 	    if [ $$rc -ne 3 ]; then break; fi; \
 	  done && [ $$rc -eq 0 ] && test -f $@)
 
