@@ -3,8 +3,8 @@
 # tb/ and designs/, whose synthesis is what sign-off proves the ECO's final
 # netlist equal to, and eco/bist_status.tcl puts the same change into the
 # routed top before fill. The ECO's route runs in the patch stage's route
-# script, and its fill, extraction and GDS in the top's own scripts, each in
-# the ECO's folder.
+# script, and its touch-up, fill, extraction and GDS in the top's own
+# scripts, each in the ECO's folder.
 ECO_PATCHES := eco/bist_status.patch
 ECO_SRC := build/eco_src
 ECO_DIR := build/$(TOP)_eco
@@ -16,11 +16,12 @@ ECO_ROUTE_VARS := LIBS_SS LIBS_FF MACRO_LIBS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTI
   TOP_PATCH_KNOWN_STOPS
 ECO_ENV := $(TOP_ENV) LEVEL_DIR=$(ECO_DIR)
 
-.PHONY: eco eco-src eco-synth eco-route eco-final eco-gds
+.PHONY: eco eco-src eco-synth eco-route eco-touch eco-final eco-gds
 eco: eco-gds
 eco-src: $(ECO_DESIGN)
 eco-synth: $(ECO_DIR)/1_synth.v
 eco-route: $(ECO_DIR)/5_4_patch.odb
+eco-touch: $(ECO_DIR)/5_5_retouch.odb
 eco-final: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
 
@@ -63,14 +64,33 @@ $(ECO_DIR)/5_4_patch.odb: $(ECO_DIR)/stamps/route
 	    if [ $$rc -ne 3 ]; then break; fi; \
 	  done && [ $$rc -eq 0 ] && test -f $@)
 
-# fill, extraction and timing, under the name that the final stage reads
-$(ECO_DIR)/stamps/final: $(ECO_DIR)/5_4_patch.odb FORCE
+# The threshold-voltage touch-up on the ECO's routed and extracted wires, as
+# after the top's patch: the new gates' loads on the address registers and
+# the gate in front of each record bit left one record bit at -31.6 ps of
+# setup at SS in the final stage without it. Its script runs unchanged in a
+# folder of its own, where the ECO's database stands under the name that it
+# reads.
+ECO_TOUCH_DIR := $(ECO_DIR)/touch
+$(ECO_DIR)/stamps/touch: $(ECO_DIR)/5_4_patch.odb FORCE
+	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
+	  flow/lane/extract.tcl flow/top/common.tcl flow/top/touch.tcl,$(call settings,$(TOP_TOUCH_VARS)))
+
+$(ECO_DIR)/5_5_retouch.odb: $(ECO_DIR)/stamps/touch
+	$(call run_stage,$(TOP)_eco,touch,$(ECO_TOUCH_DIR)/reports/5_3_touch.json,\
+	  rm -rf $(ECO_TOUCH_DIR) $@ && mkdir -p $(ECO_TOUCH_DIR)/objects $(ECO_TOUCH_DIR)/reports && \
+	  ln -s ../5_4_patch.odb $(ECO_TOUCH_DIR)/5_2_eco.odb && \
+	  EXTRACT_DB=$(ECO_DIR)/5_4_patch.odb EXTRACT_SPEF=$(ECO_TOUCH_DIR)/objects/5_2_eco.spef \
+	  $(TOP_ENV) openroad -no_splash -exit flow/lane/extract.tcl && \
+	  $(TOP_ENV) LEVEL_DIR=$(ECO_TOUCH_DIR) openroad -no_splash -exit flow/top/touch.tcl && \
+	  mv $(ECO_TOUCH_DIR)/5_3_touch.odb $@ && cp $(ECO_TOUCH_DIR)/reports/5_3_touch.json $(ECO_DIR)/reports/5_5_retouch.json)
+
+# fill, extraction and timing
+$(ECO_DIR)/stamps/final: $(ECO_DIR)/5_5_retouch.odb FORCE
 	@$(call stamp,$@,$< $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_FF.lib $(TOP_SDC) flow/lane/common.tcl \
 	  flow/top/common.tcl flow/top/final.tcl flow/top/clock_report.tcl,$(call settings,$(TOP_FINAL_VARS)))
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/final
 	$(call run_stage,$(TOP)_eco,final,$(ECO_DIR)/reports/6_final.json,\
-	  ln -sfn 5_4_patch.odb $(ECO_DIR)/5_5_retouch.odb && \
 	  $(ECO_ENV) openroad -no_splash -exit flow/top/final.tcl && \
 	  $(ECO_ENV) STAGE=6_final CORNER=SS openroad -no_splash -exit flow/top/clock_report.tcl && \
 	  $(ECO_ENV) STAGE=6_final CORNER=FF openroad -no_splash -exit flow/top/clock_report.tcl)
