@@ -259,3 +259,9 @@ b994d05-dirty,rre_top,views_SS,pass,,,,,,,,,624
 b994d05-dirty,rre_top,views_FF,pass,,,,,,,,,615
 9de77d9-dirty,rre_top_eco,synth,pass,,,,,,8156.8393,,49603,54
 275d7b8-dirty,rre_top_eco,route,fail,,,,,,,,,2820
+1405b77-dirty,rre_top_eco,route,pass,,,,,30,,,,2377
+1405b77-dirty,rre_top_eco,final,pass,-31.6,-31.6,2.0,,,11284.3,0.6528,68397,504
+1405b77-dirty,rre_top_eco,gds,pass,,,,,,,,,37
+4072bf1-dirty,rre_top_eco,touch,pass,0.0,0.0,2.0,,,11284.3,0.6528,68397,145
+4072bf1-dirty,rre_top_eco,final,pass,0.0,0.0,2.0,,,11284.3,0.6528,68397,521
+4072bf1-dirty,rre_top_eco,gds,pass,,,,,,,,,44

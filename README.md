@@ -131,6 +131,25 @@ in the design review's changes after the freeze), and continuous integration
 measures line and branch coverage at both levels from then on. The design
 is not signed off.
 
+One change after the top's layout is made as an ECO, so that the frozen
+RTL and scripts still rebuild the top's database. A `BIST_STATUS` read now
+reports a start from the request after it: the register file answers busy,
+with done, pass and the fail mask at 0, while the lane's start is pending
+(`eco/bist_status.patch`, in `rre_registers`), however long the start
+waits behind arms and cancels on the lane control path. `make eco` applies the patch,
+which also adds the bench run `bist_status`, to a copy of `rtl/`, `tb/`
+and `designs/` in `build/eco_src`, synthesizes that copy, and runs
+`eco/bist_status.tcl` on the frozen top's routed database before fill: 25
+gates in front of the D pins of the register record's bits 15, 14, 13 and
+5 to 0, legalized with every other cell locked, and a route of their 52
+nets in the patch stage's route script. Fill, extraction and GDS follow in
+`build/rre_top_eco`. `signoff/rre_top_eco.toml` signs off that database
+against the copy's synthesis, with the same limits, a `[frozen]` table
+against the routed top (ports, pins, outline, clock tree and placement)
+and a planted fault, the unmended register file, which the bench must
+catch. The top as delivered, its hand-off and the project's own checks are
+the ECO's.
+
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the reference model and the race protocol
 models (`model/`, `doc/race_model.rst`), the RTL of both levels, the
@@ -435,7 +454,7 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 kit in `$FLOW_HOME`, and the
 | `make top-scan`, `make top-tree`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-gds` | the top's stages after placement: scan chains and scan port gates, clock tree, its repair, global route with the hold mend and the gate to detailed routing, detailed route, fill and extraction, stream |
 | `make top-eco` | the top's routed-database repair (clock gate buffers, slew, setup and hold, and a new route), which `top-final` reads |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make flat-clock`, `make ir-maps`, `make targets` | the project's own checks, each with a `-fault` target that must see it fail (`four-state` has two: `four-state-fault` and `four-state-scan-fault`) |
-| `make signoff` | every level to GDS, `signoff run` at both levels (the lane's beside the top's flow) with their figures recorded, and the own checks |
+| `make signoff` | every level to GDS with the top's ECO, `signoff run` at both levels (the lane's beside the top's flow; the top's on the ECO's database) with their figures recorded, and the own checks |
 | `make top-views` | the top's abstract LEF and its Liberty views at SS, TT and FF, written as the lane's |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: each level's GDS, database, netlist, SPEF, abstract LEF and Liberty views, the constraints, and the static drop maps of every lane placement from `ir-maps` |
 | `make model` | the Murphi models and the reference model's self-test |
