@@ -67,21 +67,21 @@ sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
 | Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% VDD, 0.27% VSS | `signoff run` of the lane |
 | Lane DRC, LVS, routing, equivalence, gate-level bench | clean | pass | `signoff run` of the lane |
 | Lane outline and utilization | near square, 53% | 157.8 x 152.8 um die, 55.9% of the core (fill aside) | `lane-final`, `signoff run` of the lane |
-| SLVT share | at most 25% | lane 1.9%, top 5.7% (5.4% on 9a8fb76) | `make targets` on the final lane of f250288 with the rebuild's final top (patch of c333a21), and with the top of 9a8fb76 |
+| SLVT share | at most 25% | lane 1.9%, top 5.7% | `make targets` on the final lane of f250288 and the top as delivered (ECO of 6d6e313) |
 | Lane clock insertion at SS | 230 ps in the six-lane split | 299.3 ps, skew 108.6 ps with the memory clock pins (open) | `lane-final` |
-| Flat insertion and skew at SS | at most 595 ps, 100 ps | 684.8 ps, 133.6 ps (open); 697.3 ps, 128.4 ps on the top of 9a8fb76 | `make flat-clock` on the final lane of f250288 with the rebuild's final top (patch of c333a21) (the same on the patches of cbf2334 and 2e9bef1), and with the top of 9a8fb76 |
-| Top setup at SS and hold at FF, extracted | not negative | setup +2.5 ps, hold +2.0 ps (sign-off: +2.7 ps, +2.0 ps), estimates on the lane views, which carry the lane's memory derate | `top-final` of 9a8fb76, `signoff run` of the top of 9a8fb76 |
-| Top slew at SS | at most 320 ps | no pin over | `top-final` of 9a8fb76 |
+| Flat insertion and skew at SS | at most 595 ps, 100 ps | 684.9 ps, 133.7 ps (open) | `make flat-clock` on the final lane of f250288 and the top as delivered (ECO of 6d6e313) |
+| Top setup at SS and hold at FF, extracted | not negative | setup +2.0 ps, hold +2.0 ps (sign-off: +2.9 ps, +2.0 ps, both modes), estimates on the lane views, which carry the lane's memory derate | `eco-final` of 4072bf1, `signoff run` of the top as delivered (ECO of 6d6e313) |
+| Top slew at SS | at most 320 ps | no pin over (`electrical` passes) | `signoff run` of the top as delivered (ECO of 6d6e313) |
 | Top clock slew at TT | at most 60 ps | within the limit at every register clock pin (`clocks` passes) | `signoff run` of the top of 9a8fb76 |
 | Top static IR at workload power | 2.0% share | with the lane-middle straps 0.999% VDD, 0.869% VSS (pass); 2.51% VDD and VSS on the top of 9a8fb76 (open in its recorded run) | `signoff run --only ir` on the final top of the rebuild of cbf2334; `signoff run` of the top of 9a8fb76 |
-| Top detailed route | clean | 1 violation (metal spacing of a scan enable net to VSS on M3) after the patch's route, from 38 after the repair's (open; sign-off's `routing` finds the same one); on the rebuild of cbf2334, 25 after the patch's route of c333a21 (all on M3 between a signal net and a supply, 24 of them VSS, at the strap columns; sign-off's `routing` alone finds the same 25), from 48 after the repair's; 2,358 and 2,238 with the earlier patches, which moved cells from under the straps (open) | `top-patch` of 2b46464, `signoff run` of the top of 9a8fb76; `top-patch` of the rebuild (rows under c333a21, and under dffd126 and 2e9bef1) |
-| Flat timing across the hierarchy, SS setup and FF hold | not negative | estimates with the lane's memory derate (repeated in `scripts/checks/flat_timing.tcl`): setup -3.0 ps (at `lanes[4].lane`'s `contexts.ctl_data[56]_reg`), hold -1.0 ps in func and shift (open; -3.1 ps and -1.2 ps with the patch of 2e9bef1); -113.4 ps and -1.3 ps on the top of 9a8fb76, built on the scalar views | `make flat-timing` on the final lane of f250288 with the rebuild's final top (patch of c333a21), and with the top of 9a8fb76 |
-| Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the final top of 9a8fb76 |
+| Top detailed route | clean | 30 violations (open): the frozen top's 25, all on M3 between a signal net and a supply at the strap columns, and 5 beside the patch's known stops and the tree root; none on the ECO's nets | `eco-route` of 1405b77; `signoff run` of the top as delivered |
+| Flat timing across the hierarchy, SS setup and FF hold | not negative | estimates with the lane's memory derate (repeated in `scripts/checks/flat_timing.tcl`): setup -4.4 ps (at `lanes[4].lane`'s `contexts.ctl_data[56]_reg`), hold -0.1 ps in func and shift (open) | `make flat-timing` on the final lane of f250288 and the top as delivered (ECO of 6d6e313) |
+| Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the top as delivered (ECO of 6d6e313) |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
-| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 1.500% VDD (`lanes[0]`), 1.505% VSS (`lanes[3]`); 2.33% and 2.29% on 9a8fb76 | `make ir-maps` on the final lane of f250288 with the rebuild's final top (patch of c333a21; the same with that of 2e9bef1), and with the top of 9a8fb76 |
+| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 1.500% VDD (`lanes[0]`), 1.505% VSS (`lanes[3]`) | `make ir-maps` on the final lane of f250288 and the top as delivered (ECO of 6d6e313) |
 | Scan chains | at most 1,000 flops | lane 8 of 668, top 32 of 498 or 499 | `lane-scan`, `top-scan` |
-| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the final top netlist with the final lane | `make scan-shift` on the lane of f250288 with the rebuild's final top (patch of c333a21), and with the top of 9a8fb76 |
-| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the final top netlists of the rebuild (patch of c333a21) and of 9a8fb76, with the final lane |
+| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the final top netlist with the final lane | `make scan-shift` on the lane of f250288 and the top as delivered (ECO of 6d6e313) |
+| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the final netlist of the top as delivered (ECO of 6d6e313), with the final lane |
 | Memory BIST of every stripe buffer | passes in simulation | every lane passes, on the RTL and the final lane netlist | bench `config`, sign-off `gatesim` |
 | Line and branch coverage | 90% each | lane 99.6%, 98.4%; top 99.8%, 99.1% | `signoff --only coverage` |
 | Lane cells after synthesis | about 22,000 | 22,840 | `lane-synth` |
@@ -91,7 +91,7 @@ sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
 (fill aside): 633 of them pad its register tree's early leaves, 2,085 are
 delay cells of the hold mend, 643 delay cells of the routed-database
 repair, 28 delay cells of the patch, and 1,094 buffer its clock gates.
-The rebuild's final top (patch of c333a21) holds 68,372.
+The top as delivered (the ECO on the rebuild's final top, patch of c333a21) holds 68,397.
 
 ![Routed top](runs/rre_top_route.png)
 
@@ -196,6 +196,14 @@ Open:
   passed every run (196 s); the top's `gatesim` on the final netlist, its
   `mutants` at sign-off and its `power` have not run with it. Its traffic is below peak (channels stall in 29% to 40% of
   channel-cycles), so power figures from it read lower than at peak.
+- A BIST start accepted while an earlier start for another lane still
+  waits for the lane control path replaces it in `bist_valid`, and the
+  earlier lane would then never run its BIST and stay counted as running.
+  A probe with a burst of ten cancels found that cancels reach the control
+  path at most every other cycle (`rdc_ready` falls for the cycle after
+  each accepted completion) and arms at most every sixth, so a start waited
+  one cycle at most, and the case was not reached at the ports. No test
+  covers it.
 - The bench run `reset` applies a reset of two cycles, shorter than the
   Interface's least width of four, with the port partners idle.
 - Lane: the clock insertion of 299.3 ps at SS (`lane-final`) is over the
