@@ -26,34 +26,21 @@ empty build folder on another machine (rows under 9013d0f to 8d435f1), the
 lane repeats every stage's figures, and its recorded sign-off run there,
 with the bench of 8d435f1, is SIGNOFF PASS again with the same timing, IR
 and size figures (`runs/rre_lane_signoff_8d435f1.txt`; power at the new
-workload 53.4 mW against 54.8 mW). The top's timing, slew and
-route rows come from its rebuild on the signed-off lane, repaired again
-from its routed database with 4a22b0c's flow (delay cells at their loads,
-then the threshold-voltage touch-up), then patched and touched up again
-with 9a8fb76's flow (stages recorded under 2b46464 and 9a8fb76, the final
-stage's own extracted timing; `runs/rre_top_backend.rst`, sections Rebuild
-on the signed-off lane, Delay cells at their loads, and A patch of the last
-misses).
-The flat, outline, SLVT and IR-map rows come from the project's own
-checks on these final databases (the lane of f250288, the top of 9a8fb76).
-The top's clock slew and sign-off IR rows come from its recorded `signoff
-run` on the final databases of 9a8fb76, SIGNOFF OPEN with `routing` and
-`ir` open (`runs/rre_top_signoff_9a8fb76.txt`). Figures marked for the
-rebuild of cbf2334 come from the top built again on the lane views with
-tables and the lane-middle straps, to GDS with the patch of cbf2334's flow
-(rows under dffd126 and, for the second patch, 2e9bef1), from `signoff run
---only ir` on the first patch's final database, and from the project's own
-checks on the third's (patch of c333a21: its route's tries in sessions of
-their own, without the strap moves; `runs/rre_top_backend.rst`, sections
-Rebuild on the table views with the lane-middle straps and The patch's route
-in sessions of its own, without the strap moves). Built again from an empty
-build folder on another machine, both levels repeated every stage's
-figures to the same final databases (rows under 9013d0f to e7aa983;
-`runs/rre_top_backend.rst`, section Rebuild from an empty build folder). The rebuild time and throughput rows
+workload 53.4 mW against 54.8 mW). The top's rows come from the top as delivered: the top rebuilt on the
+lane's table views with the lane-middle straps to its patched, routed
+database (c333a21's flow, built again from an empty build folder with the
+same figures, rows under e7aa983; `runs/rre_top_backend.rst`, sections
+Rebuild on the table views with the lane-middle straps and Rebuild from an
+empty build folder), with the `BIST_STATUS` ECO of 6d6e313 on that
+database (rows `rre_top_eco` under 1405b77 and 4072bf1; section BIST_STATUS
+ECO on the routed top). Its timing, slew, clock, IR, route, DRC and LVS
+rows come from its recorded `signoff run` (`runs/rre_top_signoff_6d6e313.txt`),
+and the flat, outline, SLVT, scan and IR-map rows from the project's own
+checks on it with the final lane of f250288. The rebuild time and throughput rows
 come from `make workload-sweep` on b09e468 (seeds 1 to 5,000 of the run
 `workload`, each in a bench run of its own) and the run `grid` of the top's
-bench on fd50652 (the specification, section Cycle budget of a rebuild), the other bench, coverage and mutants figures from the
-sign-off runs of the lane and the top on f4ec69f. Runs are recorded in
+bench on fd50652 (the specification, section Cycle budget of a rebuild), the lane's bench, coverage and mutants figures from its
+sign-off run on f4ec69f, and the top's from its recorded run above. Runs are recorded in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
@@ -96,8 +83,8 @@ The top as delivered (the ECO on the rebuild's final top, patch of c333a21) hold
 ![Routed top](runs/rre_top_route.png)
 
 The picture is the routed top (the command of `make runs/rre_top_route.png`
-on the rebuild's final top, patch of c333a21, whose route has 25
-violations, signal nets beside supply stacks on M3):
+on the frozen top's final database, patch of c333a21, to which the ECO
+adds 25 cells):
 six lane partitions in three columns of two, the hub's logic in the
 channel between the middle and east columns, the spine along the middle
 row, and the ports on the west edge and at the ends of the hub's channel.
