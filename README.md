@@ -59,8 +59,8 @@ sign-off run on f4ec69f, and the top's from its recorded run above. Runs are rec
 | Flat insertion and skew at SS | at most 595 ps, 100 ps | 684.9 ps, 133.7 ps (open) | `make flat-clock` on the final lane of f250288 and the top as delivered (ECO of 6d6e313) |
 | Top setup at SS and hold at FF, extracted | not negative | setup +2.0 ps, hold +2.0 ps (sign-off: +2.9 ps, +2.0 ps, both modes), estimates on the lane views, which carry the lane's memory derate | `eco-final` of 4072bf1, `signoff run` of the top as delivered (ECO of 6d6e313) |
 | Top slew at SS | at most 320 ps | no pin over (`electrical` passes) | `signoff run` of the top as delivered (ECO of 6d6e313) |
-| Top clock slew at TT | at most 60 ps | within the limit at every register clock pin (`clocks` passes) | `signoff run` of the top of 9a8fb76 |
-| Top static IR at workload power | 2.0% share | with the lane-middle straps 0.999% VDD, 0.869% VSS (pass); 2.51% VDD and VSS on the top of 9a8fb76 (open in its recorded run) | `signoff run --only ir` on the final top of the rebuild of cbf2334; `signoff run` of the top of 9a8fb76 |
+| Top clock slew at TT | at most 60 ps | 69.8 ps at `hub.lane_ready[3]_reg/CLK`, 1 of 15,956 register clock pins over (open; the same on the frozen top's final database) | `signoff run` of the top as delivered (ECO of 6d6e313) |
+| Top static IR at workload power | 2.0% share | 1.81% VDD, 1.75% VSS (pass) | `signoff run` of the top as delivered (ECO of 6d6e313) |
 | Top detailed route | clean | 30 violations (open): the frozen top's 25, all on M3 between a signal net and a supply at the strap columns, and 5 beside the patch's known stops and the tree root; none on the ECO's nets | `eco-route` of 1405b77; `signoff run` of the top as delivered |
 | Flat timing across the hierarchy, SS setup and FF hold | not negative | estimates with the lane's memory derate (repeated in `scripts/checks/flat_timing.tcl`): setup -4.4 ps (at `lanes[4].lane`'s `contexts.ctl_data[56]_reg`), hold -0.1 ps in func and shift (open) | `make flat-timing` on the final lane of f250288 and the top as delivered (ECO of 6d6e313) |
 | Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the top as delivered (ECO of 6d6e313) |
@@ -142,7 +142,8 @@ table (`doc/design_review.rst`), the reference model and the race protocol
 models (`model/`, `doc/race_model.rst`), the RTL of both levels, the
 testbench, constraints for both modes at both levels, the lane's flow to GDS
 (`runs/rre_lane_backend.rst`), and the project's own gate-level and
-physical checks (`doc/verification.rst`). The lane, built by its committed
+physical checks (`doc/verification.rst`), and the top's `BIST_STATUS` ECO to GDS
+with its sign-off configuration (`eco/`, `signoff/rre_top_eco.toml`). The lane, built by its committed
 flow (f250288), is signed off: its full sign-off run under bb67b16 is
 SIGNOFF PASS with 27 checks passing and nothing pending
 (`runs/rre_lane_signoff_bb67b16.txt`), and so is the same flow's lane built
@@ -176,13 +177,12 @@ Open:
   with it, because they take a context's beats to reach its lane within 64
   cycles of leaving the channels, which the Interface does not state; on
   seed 9, outside the run, one rebuild took 2,061 cycles.
-- The run `workload` simulates 348,952 cycles against 14,659 before, so
-  sign-off's `gatesim`, `mutants` and `power`, which repeat it on netlists
-  or take their activity from it, take longer. The lane's sign-off ran all
-  three with it (PASS), and the top's `gatesim` on its synthesis netlists
-  passed every run (196 s); the top's `gatesim` on the final netlist, its
-  `mutants` at sign-off and its `power` have not run with it. Its traffic is below peak (channels stall in 29% to 40% of
-  channel-cycles), so power figures from it read lower than at peak.
+- The run `workload` simulates 348,952 cycles, so sign-off's `gatesim`,
+  `mutants` and `power`, which repeat it on netlists or take their
+  activity from it, take longer. The lane's sign-off and the sign-off run
+  of the top as delivered ran all three with it, and all three passed. Its traffic is
+  below peak (channels stall in 29% to 40% of channel-cycles), so power
+  figures from it read lower than at peak.
 - A BIST start accepted while an earlier start for another lane still
   waits for the lane control path replaces it in `bist_valid`, and the
   earlier lane would then never run its BIST and stay counted as running.
@@ -196,123 +196,50 @@ Open:
 - Lane: the clock insertion of 299.3 ps at SS (`lane-final`) is over the
   230 ps of the six-lane split; the flat insertion and skew stand open
   below.
-- Top, rebuilt on the signed-off lane to GDS (`runs/rre_top_backend.rst`,
-  sections Rebuild on the signed-off lane, Delay cells at their loads, and
-  A patch of the last misses). The routed-database repair's hold step adds
-  643 delay cells (its summary says 10); with 4a22b0c's flow each moves to
-  the middle of its loads, and a threshold-voltage touch-up follows the
-  repair's route. A patch stage then mends the last misses on the routed
-  database with a few cells and a route of only their nets and the nets at
-  the repair's route markers: a clock buffer at the one slow register clock
-  pin, slew repair (5 buffers, 2 resized), 28 delay cells for 76 hold
-  endpoints under 2 ps, and 109 cells moved out from under the M7 supply
-  straps at the markers, whose scan enable pins the router reached beside
-  the stacks' M3 pads. The touch-up then runs again on the patch's wires
-  (1 cell faster, 2 slower). The final stage of 9a8fb76 reads setup +2.5
-  ps at SS, hold +2.0 ps at FF and no slew miss, and the patch's route
-  left 1 violation (from 38): a scan enable net's M3 beside a VSS stack's
-  pad. The touch-up's own closing setup figure in its OpenROAD run of
-  3b9b78f (-1,348.5 ps) is wrong, against +2.4 ps in a new run of the same
-  database; why was not analysed. Its hold pass may have judged swaps on
-  that wrong setup figure.
-- Top sign-off on the final databases of 9a8fb76
-  (`runs/rre_top_signoff_9a8fb76.txt`): `signoff run --record -j 12` ran
-  to its end (8,375 s) and is recorded in `runs/signoff.csv`. Verdict
-  SIGNOFF OPEN with 27 checks passing, among them `slack` (setup +2.7 ps,
-  hold +2.0 ps, both modes), `electrical`, `clocks`, `lvs`, `drc`,
-  `equiv`, `rtl`, `gatesim`, `mutants`, `crossings`, `grid`, `power`,
-  `levels` and `goals`. Open, each under its pending row: `ir` (2.51% on
-  VDD at `lanes[5].lane` and on VSS at `lanes[3].lane`, against the top's
-  2.0% share) and `routing` (1 violation, metal spacing of the scan enable
-  net `net38017` to VSS on M3 at 404.577, 117.744 um, the one that the
-  patch's route left). An earlier run on the same databases, started with
-  four stale pending rows, was stopped before its end.
-- Top drop (`runs/rre_top_backend.rst`, section Lane-middle straps for the
-  drop analysis). A survey of the solver run with each group of layers at
-  half its resistance (`make ir-layers`) put about 11 mV of the 16.2 mV
-  on VDD at `lanes[5]` along the lane's M6 straps, since the solver draws
-  each strap's current from its middle and the top's M7 straps of each net
-  cross them 10.8 um apart, up to 5.3 um from that middle. The top's grid
-  (cbf2334) now adds an M7 strap of each net down every lane's middle. At
-  the rebuilt top's placement the survey reads 1.44% VDD and 1.47% VSS
-  (2.31% VDD on the final top of 9a8fb76), and `top-ir` 1.39% and 1.59%
-  at 1.25 times. Sign-off's `ir` check alone (`signoff run --only ir`) on
-  the rebuild's final top with these straps passes: 0.999% on VDD and
-  0.869% on VSS, against the top's 2.0% share. The pending row `rre_top:ir`
-  is removed, since nothing failed under it there; the recorded run of
-  9a8fb76 above had it open.
-- Top rebuild on the table views and the lane-middle straps (cbf2334, a
-  build of its own): placement, tree and global route repeat the trial's
-  figures, and the hold mend ends at setup -31.4 ps and hold -59.0 ps,
-  within the gate to detailed routing, which now allows -65 ps (the
-  deepest hold miss that the routed-database repair has mended, -65.4 ps
-  at SS on 9a8fb76). The channel inputs behind that figure need about 63
-  ps of delay at FF, which four HB2xp67 cells would buy for about 265 ps
-  of setup at SS, against the 194.6 ps those paths have. The detailed
-  route left 5,482 violations after its first iteration and the
-  routed-database repair 48; after the touch-up the patch read setup
-  +2.2 ps at SS and hold +2.0 ps at FF at its start. The patch's route
-  stopped three times at pins without an access point (DRT-1231), each
-  time clearing every net of the cells within 3 um of the pin (231 to
-  251 nets), and its fourth try left 2,358 violations where those nets
-  ran. None of the three pins' cells or their neighbours had moved, and a
-  full `pin_access` run finds an access point for every signal pin of the
-  database; why the incremental route misses them was not found. The
-  final stage reads setup +2.2 ps at SS, hold +2.0 ps at FF, and the lane
-  pins reached at up to 377.1 ps at SS (to GDS, rows under dffd126). The
-  IR, flat-timing and flat-clock figures in the targets table marked for
-  the rebuild of cbf2334 come from this final database; no full sign-off
-  ran on it, since its routing would fail. The patch now clears only the
-  wires within 1 um of a stopping pin's cell, twice that for a pin that
-  stops it again, up to 8 tries (2e9bef1). Run again on the same touch-up,
-  it stopped at the same three pins in the same order and left 2,238
-  violations in the same area, around the hub's channel buffers, where
-  the eco's route before it left 48; why was not found. Its final stage
-  reads setup +2.1 ps at SS and hold +2.1 ps at FF (rows under 2e9bef1).
-  Of those 2,238 violations, 1,965 name a net of one of the 139 cells that
-  the patch moved out from under the strap columns or of its 7 new cells.
-  The moves are now off (`TOP_PATCH_STRAP_MOVES`, d1162b5), and each try
-  of the route runs in a session of its own (59ee747), which did not change
-  the stops: the same three pins stopped it in the same order. The router
-  raises DRT-1231 when no access point of a pin lies inside the box of the
-  worker that sets up its net. The route's sixth iteration was then a
-  stubborn-tiles one that grew to 46 GB and was stopped by the memory
-  guard at 25 violations; the stage now ends after the fifth iteration and
-  clears around the three known pins before its first try, which gives the
-  same database as the tries (c333a21). Its run left 25 violations, all on
-  M3 between a signal net and a supply (24 VSS, 1 VDD) at the strap
-  columns, against the
-  repair's 48. The final stage reads setup +2.2 ps at SS and hold +2.0 ps
-  at FF (rows under c333a21), and the build folder now holds that final
-  database. Sign-off's `routing` check alone on it finds the same 25, its
-  `drc` check alone passes (on 489 of the die's 2,442 windows, as it draws
-  them), and its `lvs` check alone traces 2 shorts, both from those violations
-  (`runs/rre_top_routing_c333a21.txt`, `runs/rre_top_drc_lvs_c333a21.txt`;
-  neither run recorded; pending row `rre_top:lvs`). No full sign-off run
-  was made on it: the route and its final stages ended too late in the
-  machine's working period for a run of about 2.5 hours.
-- The earlier top sign-off on the final databases of 3b9b78f
-  (`runs/rre_top_signoff_3b9b78f.txt`): `signoff run --record -j 14` ran
-  to its end (8,362 s) and is recorded in `runs/signoff.csv`. Verdict
-  SIGNOFF OPEN, 23 checks passing, among them `equiv` and `rtl` (6 of 6
-  each), `gatesim`, `mutants`, `crossings`, `grid`, `drc`, `power`,
-  `placement`, `levels` and `goals`. Open, each under its pending row:
-  `slack` (setup passes in both modes; hold -3.2 ps at FF at 19 endpoints,
-  `ch1_data[91]` to the channel 1 buffer), `electrical` (4 slew misses at
-  SS, 380.6 ps at worst; 1 at TT), `clocks` (clock slew 137.3 ps at TT at 1
-  of 15,956 register clock pins, `hub.lane_ready[3]_reg/CLK`; 2,277 pins on
-  c4f734d), `ir` (2.51% VDD and VSS against the top's 2.0% share), `lvs`
-  (2 shorts in the trace) and `routing` (the repair's route's 28 spacing
-  and 10 short violations of signal nets to VDD or VSS on M3).
-- The earlier top sign-off on c4f734d's final databases (before F2;
-  `runs/rre_top_signoff_c4f734d.txt`): `signoff run --record -j 10` ran to
-  its end (8,683 s) and is recorded in `runs/signoff.csv`. Verdict SIGNOFF
-  FAIL with 19 checks passing; `slack`, `electrical`, `clocks` (slew
-  223.2 ps at TT at 2,277 register clock pins below the split gates), `ir`
-  (2.51% VDD and VSS against the top's 2.0% share), `lvs` (2 shorts) and
-  `routing` (the router's 44 signal-to-supply markers on M3) missed, and
-  `levels` failed on the lane's stale run. Its `rtl` registers item (11 next
-  states reading registers that synthesis removed as constants) led to F2.
+- The top as delivered is the ECO of 6d6e313 on the top rebuilt on the
+  table views of the signed-off lane with the lane-middle straps (patch of
+  c333a21, built again from an empty build folder with the same figures,
+  rows under e7aa983). Its flow to the routed database
+  (`runs/rre_top_backend.rst`) is placement, the register tree, global
+  route with the hold mend and a gate to detailed routing at -65 ps,
+  detailed route, a routed-database repair with delay cells at their
+  loads, a threshold-voltage touch-up, a patch of the last misses, and the
+  touch-up again. The ECO follows on that database (section BIST_STATUS
+  ECO on the routed top).
+- Top sign-off of the top as delivered (`signoff run signoff/rre_top_eco.toml
+  --record -j 12` on the ECO's final database, `runs/rre_top_signoff_6d6e313.txt`):
+  at landing the run had gone 2.5 hours and was still in its `routing`
+  check, and `constrained`, `exceptions`, `levels`, `goals`, `faults`
+  and `record` had not reported, so nothing of it is in
+  `runs/signoff.csv`. 23 checks passed, among them `slack` (setup +2.9
+  ps at SS, hold +2.0 ps at FF, both modes), `electrical`, `equiv`,
+  `rtl`, `frozen` (ports, pins, outline, clock tree and placement of
+  the routed top), `gatesim`, `mutants`, `coverage`, `drc`, `grid`,
+  `power` and `ir` (1.81% VDD, 1.75% VSS). `lvs` is open under its
+  pending row (2 shorts in the trace, from the route's shorts to VDD and
+  VSS on M3), and `clocks` failed on one register clock pin (below), whose
+  pending row was written during the run. The `faults` check alone
+  (`--only faults`, not recorded) passed: the bench fails on the unmended
+  register file.
+- The route of the top as delivered left 30 violations (`eco-route`): the
+  frozen top's 25, all on M3 between a signal net and a supply at the
+  strap columns (24 VSS, 1 VDD; 18 metal spacing, 7 shorts), and 5 new
+  ones, 3 shorts to VSS on M3 on nets whose wires the route clears around
+  the patch's three known stops (DRT-1231), a recheck marker on M2 and a
+  metal spacing of the register tree's root net to VDD on M2. None is on a
+  net of the ECO's gates. Moving the cells at the markers out from under
+  the straps broke an earlier patch's route (2,238 violations); dropping
+  the supply via stacks beside the markers, with the IR margin of 1.5%
+  against 3%, has not been tried.
+- The clock slew at `hub.lane_ready[3]_reg/CLK` is 69.8 ps at TT against
+  60 ps, at the end of a leaf net that drives three registers and a load
+  cell. The frozen top's final database reads the same, and the patch
+  stage buffers a register clock pin only above 100 ps at SS.
+- Earlier top builds and their sign-off runs (9a8fb76, 3b9b78f and
+  c4f734d, `runs/rre_top_signoff_9a8fb76.txt`,
+  `runs/rre_top_signoff_3b9b78f.txt`, `runs/rre_top_signoff_c4f734d.txt`)
+  and the trials behind the present flow are recorded in
+  `runs/rre_top_backend.rst`.
 - Trial trees not kept (`runs/rre_top_backend.rst`): clock gates split to
   16 registers within 30 um left setup 52 ps worse at the hold mend
   (-117.7 ps); buffers below every gate copy at the tree stage left setup
@@ -320,13 +247,11 @@ Open:
   that had not ended after 28 minutes.
 - The top outline is 1.78:1 against 2.2:1, since six lanes fill three lane
   columns (`signoff/pending`).
-- Flat targets on the final lane of f250288 and the rebuild's final top:
-  insertion 684.8 ps and skew 133.6 ps against 595 ps and 100 ps (`make
+- Flat targets on the final lane of f250288 and the top as delivered:
+  insertion 684.9 ps and skew 133.7 ps against 595 ps and 100 ps (`make
   flat-clock`, from `lanes[4].lane`'s earliest register at 551.2 ps to
-  `lanes[3].lane`'s latest at 684.8 ps; 697.3 ps and 128.4 ps on 9a8fb76);
-  flat setup -3.0 ps at SS and hold -1.0 ps at FF (`make flat-timing` with
-  the patch of c333a21; -113.4 ps and -1.3 ps on 9a8fb76, built on the
-  scalar views). The lane's
+  `lanes[3].lane`'s latest at 684.9 ps); flat setup -4.4 ps at SS and
+  hold -0.1 ps at FF (`make flat-timing`). The lane's
   own register spread (108.6 ps at SS) and the top's tree to the lane pins
   (367.1 to 392.3 ps flat) bound the clock figures. A survey of the lane's
   clock on global-route parasitics (`make lane-clock-survey`) finds the
@@ -354,40 +279,20 @@ Open:
   now fails on a routed database that shows no stitched chain
   (`targets-chain-fault`, the lane's final database with its scan inputs
   cut, fails it as it should).
-- `make signoff` from a clean checkout has not run to its end: the
-  rebuilds ran their stages one target at a time (the lane's repair to GDS
-  and its sign-off, then the top's stages), and a whole run takes longer
-  than one working period of the machine (about 1.5 hours for the lane
-  from synthesis, 3 hours 20 minutes for the top from its floorplan to GDS
-  with the repair and the patch, and 2.5 for the top's sign-off). `make
-  signoff` starts the lane's sign-off beside the top's flow. `make
-  handoff` ran in full on the final databases of both levels built again
-  from an empty build folder (rows under e7aa983), the top's views (`make
-  top-views`, about 10 minutes a corner) and the IR maps included; its
-  earlier run, on c4f734d's final databases, had no top views. Of the project's own checks,
-  `scan-shift` (8 of 8 lane chains, 80 of 80 top chains), `four-state`
-  (pass), `targets` (only the top outline misses), `flat-clock` (697.3 ps
-  and 128.4 ps, open) and `flat-timing` (setup -113.4 ps at SS, hold -1.3
-  ps at FF, open) and `ir-maps` (worst 2.33% VDD, 2.29% VSS flat, pass)
-  ran on the final lane of f250288 and the final top of 9a8fb76. On the
-  rebuild's final top (patch of c333a21) every one of them ran:
-  `scan-shift` 80 of 80 top chains and 8 of 8 lane chains, `four-state`
-  pass, `targets` only the outline misses (top SLVT 5.7%), `flat-clock`
-  684.8 ps and 133.6 ps (open), `flat-timing` setup -3.0 ps at SS and hold
-  -1.0 ps at FF (open), `ir-maps` worst 1.500% VDD (`lanes[0]`) and 1.505%
-  VSS (`lanes[3]`) flat (pass), and the survey `make lane-pin-slews` 0 of
-  1,332 lane input pins over 80 ps at SS (worst 70.5 ps, against 717 over
-  on 9a8fb76); on the patch of 2e9bef1 they read the same but for
-  flat-timing (-3.1 ps, -1.2 ps). On both levels built again from an empty build
-  folder (rows under e7aa983) `scan-shift`, `four-state`, `targets`,
-  `flat-clock` and `flat-timing` read the same as on c333a21, and
-  `ir-maps` passed again (worst 1.500% VDD at `lanes[0]`, 1.505% VSS at
-  `lanes[3]`). A sign-off run of some checks on the
-  patch of 2e9bef1 (`--only`, not recorded) had passed `structure`,
-  `placement`, `electrical`, `slack`, `corners` and `grid`; `clocks`,
-  `levels`, `sdc`, `constrained`, `exceptions` and `macros` had not
-  reported when the machine's working period ended, which stopped the run
-  (`runs/rre_top_signoff_partial_2e9bef1.txt`).
+- `make signoff` from a clean checkout has not run to its end, since a
+  whole run takes longer than one working period of the machine (about 1.5
+  hours for the lane from synthesis, 4.5 hours for the top from its
+  floorplan to GDS, about an hour for the ECO, and about 2.5 hours for the
+  top's sign-off). Both levels were built again from an empty build folder
+  one target at a time (rows under e7aa983), and the ECO ran on that
+  build. `make handoff` ran in full on the lane and the top as delivered,
+  with the top's views (`make top-views` on the ECO's database) and the IR
+  maps. The project's own checks on the final lane of f250288 and the top
+  as delivered: `scan-shift` 8 of 8 lane chains and 80 of 80 top chains
+  (pass), `four-state` pass, `targets` only the top outline misses (top
+  SLVT 5.7%), `flat-clock` 684.9 ps and 133.7 ps (open), `flat-timing`
+  setup -4.4 ps at SS and hold -0.1 ps at FF (open), and `ir-maps` worst
+  1.500% VDD (`lanes[0]`) and 1.505% VSS (`lanes[3]`) flat (pass).
 - Lane input edges (`runs/rre_top_backend.rst`, section Lane views as
   tables over the input transition). The lane's views gave scalar setup
   and hold constraints at the lane's own input slew and no
