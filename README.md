@@ -129,8 +129,8 @@ and `designs/` in `build/eco_src`, synthesizes that copy, and runs
 `eco/bist_status.tcl` on the frozen top's routed database before fill: 25
 gates in front of the D pins of the register record's bits 15, 14, 13 and
 5 to 0, legalized with every other cell locked, and a route of their 52
-nets in the patch stage's route script. Fill, extraction and GDS follow in
-`build/rre_top_eco`. `signoff/rre_top_eco.toml` signs off that database
+nets in the patch stage's route script. The top's threshold-voltage
+touch-up, fill, extraction and GDS follow in `build/rre_top_eco`. `signoff/rre_top_eco.toml` signs off that database
 against the copy's synthesis, with the same limits, a `[frozen]` table
 against the routed top (ports, pins, outline, clock tree and placement)
 and a planted fault, the unmended register file, which the bench must
@@ -346,7 +346,8 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 kit in `$FLOW_HOME`, and the
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage of the lane and of the top as delivered (with its ECO), the frozen top's bench, the lane through placement, early sign-off of both levels, and the floorplan and scan target check |
-| `make eco` | the top's ECO: the patches in `eco/` applied to a copy of `rtl/`, `tb/` and `designs/` in `build/eco_src`, its synthesis, and `eco/bist_status.tcl` on the frozen top's routed database, then fill, extraction and GDS in `build/rre_top_eco` |
+| `make eco` | the top's ECO: the patches in `eco/` applied to a copy of `rtl/`, `tb/` and `designs/` in `build/eco_src`, its synthesis, and `eco/bist_status.tcl` on the frozen top's routed database with its route, then the touch-up, fill, extraction and GDS in `build/rre_top_eco` |
+| `make workload-sweep` | the bench run `workload` for seeds 1 to 5,000 (`WORKLOAD_SEEDS`), each in a bench run of its own, into `runs/workload_seeds.csv` |
 | `make lane-place`, `make top-place` | a level's flow up to the stage named |
 | `make lane-ir`, `make top-ir` | a level's trial static IR drop |
 | `make lane-scan`, `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-eco`, `make lane-touch`, `make lane-final` | the lane's scan chains, clock tree, global and detailed route, routed-database repair, hold touch-up, fill and extraction |
