@@ -265,3 +265,7 @@ b994d05-dirty,rre_top,views_FF,pass,,,,,,,,,615
 4072bf1-dirty,rre_top_eco,touch,pass,0.0,0.0,2.0,,,11284.3,0.6528,68397,145
 4072bf1-dirty,rre_top_eco,final,pass,0.0,0.0,2.0,,,11284.3,0.6528,68397,521
 4072bf1-dirty,rre_top_eco,gds,pass,,,,,,,,,44
+fbe0378,rre_top,abstract,pass,,,,,,,,,24
+fbe0378-dirty,rre_top,views_SS,pass,,,,,,,,,475
+fbe0378-dirty,rre_top,views_TT,pass,,,,,,,,,480
+fbe0378-dirty,rre_top,views_FF,pass,,,,,,,,,484

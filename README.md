@@ -70,7 +70,7 @@ sign-off run on f4ec69f, and the top's from its recorded run above. Runs are rec
 | Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the final top netlist with the final lane | `make scan-shift` on the lane of f250288 and the top as delivered (ECO of 6d6e313) |
 | No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the final netlist of the top as delivered (ECO of 6d6e313), with the final lane |
 | Memory BIST of every stripe buffer | passes in simulation | every lane passes, on the RTL and the final lane netlist | bench `config`, sign-off `gatesim` |
-| Line and branch coverage | 90% each | lane 99.6%, 98.4%; top 99.8%, 99.1% | `signoff --only coverage` |
+| Line and branch coverage | 90% each | lane 99.6%, 98.4%; top 99.8%, 99.1% | `signoff run` of the lane on f4ec69f and of the top as delivered (ECO of 6d6e313) |
 | Lane cells after synthesis | about 22,000 | 22,840 | `lane-synth` |
 | Top cells after synthesis (buffers, ties, lanes aside) | 51,000 (1.5 x 34,000) | 45,263 | `top-synth` |
 
@@ -206,21 +206,21 @@ Open:
   loads, a threshold-voltage touch-up, a patch of the last misses, and the
   touch-up again. The ECO follows on that database (section BIST_STATUS
   ECO on the routed top).
-- Top sign-off of the top as delivered (`signoff run signoff/rre_top_eco.toml
-  --record -j 12` on the ECO's final database, `runs/rre_top_signoff_6d6e313.txt`):
-  at landing the run had gone 2.5 hours and was still in its `routing`
-  check, and `constrained`, `exceptions`, `levels`, `goals`, `faults`
-  and `record` had not reported, so nothing of it is in
-  `runs/signoff.csv`. 23 checks passed, among them `slack` (setup +2.9
-  ps at SS, hold +2.0 ps at FF, both modes), `electrical`, `equiv`,
-  `rtl`, `frozen` (ports, pins, outline, clock tree and placement of
-  the routed top), `gatesim`, `mutants`, `coverage`, `drc`, `grid`,
-  `power` and `ir` (1.81% VDD, 1.75% VSS). `lvs` is open under its
-  pending row (2 shorts in the trace, from the route's shorts to VDD and
-  VSS on M3), and `clocks` failed on one register clock pin (below), whose
-  pending row was written during the run. The `faults` check alone
-  (`--only faults`, not recorded) passed: the bench fails on the unmended
-  register file.
+- Top sign-off of the top as delivered (`runs/rre_top_signoff_6d6e313.txt`):
+  `signoff run signoff/rre_top_eco.toml --record -j 12` on the ECO's final
+  database ran to its end (9,289 s) and is recorded in `runs/signoff.csv`.
+  Verdict SIGNOFF FAIL with 27 checks passing, among them `slack` (setup
+  +2.9 ps at SS, hold +2.0 ps at FF, both modes), `electrical`, `equiv`,
+  `rtl`, `frozen` (ports, pins, outline, clock tree and placement of the
+  routed top), `gatesim`, `mutants`, `coverage`, `faults` (the bench fails
+  on the unmended register file), `drc`, `grid`, `levels`, `power`
+  (354.0 mW) and `ir` (1.81% VDD, 1.75% VSS). Open, each under its pending
+  row: `routing` (18 metal spacing and 10 short markers on M3 between a
+  signal net and a supply), `lvs` (2 shorts in the trace, VDD to
+  `net35134` and VSS to `_07360_`, `_23343_` and `_23852_`) and `goals`
+  (the two throughput rows). `clocks` failed on one register clock pin
+  (below); its pending row was written while the run went on, so the run
+  counts it as failed, where the same miss now stands under that row.
 - The route of the top as delivered left 30 violations (`eco-route`): the
   frozen top's 25, all on M3 between a signal net and a supply at the
   strap columns (24 VSS, 1 VDD; 18 metal spacing, 7 shorts), and 5 new
