@@ -2,9 +2,9 @@
 # the top's database from them. The patches in eco/ go into a copy of rtl/,
 # tb/ and designs/, whose synthesis is what sign-off proves the ECO's final
 # netlist equal to, and eco/bist_status.tcl puts the same change into the
-# routed top before fill. The ECO's route runs in the patch stage's route
-# script, and its touch-up, fill, extraction and GDS in the top's own
-# scripts, each in the ECO's folder.
+# routed top before fill. eco/route.tcl routes the new gates' nets alone,
+# and the touch-up, fill, extraction and GDS run in the top's own scripts,
+# each in the ECO's folder.
 ECO_PATCHES := eco/bist_status.patch
 ECO_SRC := build/eco_src
 ECO_DIR := build/$(TOP)_eco
@@ -12,8 +12,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES_$(TOP)))
 ECO_DESIGN := $(ECO_DIR)/$(TOP).json
 ECO_START_DB := $(TOP_DIR)/5_5_retouch.odb
 ECO_ROUTE_VARS := LIBS_SS LIBS_FF MACRO_LIBS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER \
-  TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS ECO_ROUTE_END_ITER TOP_PATCH_ACCESS_TRIES TOP_PATCH_ACCESS_REACH \
-  TOP_PATCH_KNOWN_STOPS
+  TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS ECO_ROUTE_END_ITER
 ECO_ENV := $(TOP_ENV) LEVEL_DIR=$(ECO_DIR)
 
 .PHONY: eco eco-src eco-synth eco-route eco-touch eco-final eco-gds
@@ -43,26 +42,21 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/synth
 	  LEVEL=$(TOP) LEVEL_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" BLACK_BOXES="$(BLACK_BOXES_$(TOP))" \
 	  yosys -c flow/synth.tcl -l $(ECO_DIR)/logs/synth.yosys.log -q)
 
-# The gates on the routed top, then the route in tries of their own as in
-# the patch stage. Its first try on this database stopped at one of the
-# patch's known stops (DRT-1231), so it clears around all of them first, as
-# the patch does. The route ends one iteration before the patch's: on this
-# database the patch's last iteration, a stubborn-tiles one, grew past
-# 43 GB and was stopped by the memory guard at 30 violations, the count that
-# the iteration before it had left.
-export ECO_ROUTE_END_ITER := 4
+# The gates on the routed top, then the route of their nets alone
+# (eco/route.tcl): every other net keeps the frozen top's wires, and a stop
+# stops the stage. The route ends after iteration ECO_ROUTE_END_ITER; the
+# frozen top's own violations, which lie between other nets and the
+# supplies, stay whatever the count.
+export ECO_ROUTE_END_ITER := 10
 $(ECO_DIR)/stamps/route: $(ECO_START_DB) FORCE
-	@$(call stamp,$@,$< eco/bist_status.tcl flow/lane/common.tcl flow/top/common.tcl flow/top/patch_route.tcl,\
+	@$(call stamp,$@,$< eco/bist_status.tcl eco/route.tcl eco/wires.tcl flow/lane/common.tcl flow/top/common.tcl,\
 	  $(call settings,$(ECO_ROUTE_VARS)))
 
 $(ECO_DIR)/5_4_patch.odb: $(ECO_DIR)/stamps/route
 	$(call run_stage,$(TOP)_eco,route,$(ECO_DIR)/reports/5_4_patch.json,\
-	  mkdir -p $(ECO_DIR)/objects && rm -f $(ECO_DIR)/objects/5_4_patch_stops.txt $@ && \
+	  mkdir -p $(ECO_DIR)/objects && rm -f $@ && \
 	  $(ECO_ENV) ECO_START_DB=$(ECO_START_DB) openroad -no_splash -exit eco/bist_status.tcl && \
-	  while true; do \
-	    rc=0; $(ECO_ENV) TOP_PATCH_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) openroad -no_splash -exit flow/top/patch_route.tcl || rc=$$?; \
-	    if [ $$rc -ne 3 ]; then break; fi; \
-	  done && [ $$rc -eq 0 ] && test -f $@)
+	  $(ECO_ENV) openroad -no_splash -exit eco/route.tcl && test -f $@)
 
 # The threshold-voltage touch-up on the ECO's routed and extracted wires, as
 # after the top's patch: the new gates' loads on the address registers and
