@@ -62,9 +62,11 @@
     return whole > 0 ? part * 100 / whole : 0;
   endfunction
 
-  // A new read goes out whenever fewer than load reads are outstanding, and the engine places it.
-  // Throughput counts the rebuilds after the first WARMUP_REBUILDS to end, from the end of the last
-  // of those.
+  // A new read goes out whenever fewer than load rebuilds are live (decided rebuild and not yet ended,
+  // or not yet decided), until the LOAD_REBUILDS-th rebuild has ended, so the load is held over every
+  // measured rebuild; the engine places each read. Throughput counts the rebuilds after the first
+  // WARMUP_REBUILDS to end, from the end of the last of those to the end of the LOAD_REBUILDS-th. The
+  // reads still live then run to their end and count in the rebuild times.
   task automatic run_load(int seed, int load, inout int number, output int lane_cycles, output int longest);
     HostRead reads [$];
     int ends [$];
@@ -90,20 +92,17 @@
     progress_cycle = cycle;
     while (done < LOAD_REBUILDS) begin
       int live;
-      int counted;
       int now_done;
       int now_finished;
       live = 0;
-      counted = 0;
       now_done = 0;
       now_finished = 0;
       foreach (reads[i]) begin
-        if (reads[i].completion_cycle < 0 && !reads[i].refused)
+        if (!reads[i].refused && (reads[i].decision < 0 ||
+            (reads[i].decision == DECIDE_REBUILD && reads[i].packet_done_cycle < 0)))
           live++;
-        else
+        if (reads[i].completion_cycle >= 0 || reads[i].refused)
           now_finished++;
-        if (reads[i].decision < 0 || reads[i].decision == DECIDE_REBUILD)
-          counted++;
         if (reads[i].decision == DECIDE_REBUILD && reads[i].packet_done_cycle >= 0)
           now_done++;
       end
@@ -118,7 +117,7 @@
         break;
       end
 
-      if (live < load && counted < LOAD_REBUILDS) begin
+      if (live < load) begin
         reads.push_back(host_read(number++));
         issue(reads[$]);
       end
@@ -187,16 +186,16 @@
     end
     $display("workload seed %0d, %0d live: %0d lane cycles per rebuild over %0d rebuilds after the first %0d; rebuilds take %0d cycles on average and %0d at most (%0d alone in a lane, %0d of %0d shared one), %0d over 1849; %0d reads not rebuilt",
              seed, load, lane_cycles, LOAD_REBUILDS - WARMUP_REBUILDS, WARMUP_REBUILDS,
-             rebuild_total / LOAD_REBUILDS, longest, alone_longest, shared, LOAD_REBUILDS, over, declined);
+             rebuild_total / ends.size(), longest, alone_longest, shared, ends.size(), over, declined);
     $display("workload seed %0d, %0d live: lanes take a beat in %0d%% of %0d cycles (%s), %0d%% in the %0d%% of cycles with their packet on rbd and %0d%% otherwise, and none in %0d%% while a page of theirs is queued; channels stall with a page queued in %0d%% of channel-cycles, %0d%% of them while some lane takes none; drains take %0d cycles on average and %0d at most",
              seed, load, percent(beats, measured_cycles * LANES), measured_cycles, shares,
              percent(drain_beats, drain_cycles), percent(drain_cycles, measured_cycles * LANES),
              percent(beats - drain_beats, measured_cycles * LANES - drain_cycles),
              percent(starved, measured_cycles * LANES),
              percent(channel_stall_cycles, measured_cycles * 8), percent(stall_idle_cycles, channel_stall_cycles),
-             drain_total / LOAD_REBUILDS, drain_longest);
+             drain_total / ends.size(), drain_longest);
     $display("WORKLOAD seed %0d load %0d lane_cycles %0d longest %0d mean %0d over_1849 %0d",
-             seed, load, lane_cycles, longest, rebuild_total / LOAD_REBUILDS, over);
+             seed, load, lane_cycles, longest, rebuild_total / ends.size(), over);
   endtask
 
   // Host traffic over +seed_count seeds from +first_seed (seeds 1 to 4 unless given), with every
