@@ -12,7 +12,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES_$(TOP)))
 ECO_DESIGN := $(ECO_DIR)/$(TOP).json
 ECO_START_DB := $(TOP_DIR)/5_5_retouch.odb
 ECO_ROUTE_VARS := LIBS_SS LIBS_FF MACRO_LIBS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER \
-  TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS ECO_ROUTE_END_ITER
+  TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS ECO_ROUTE_END_ITER ECO_MIN_ACCESS_POINTS
 ECO_ENV := $(TOP_ENV) LEVEL_DIR=$(ECO_DIR)
 
 .PHONY: eco eco-src eco-synth eco-route eco-touch eco-final eco-gds
@@ -48,6 +48,7 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/synth
 # frozen top's own violations, which lie between other nets and the
 # supplies, stay whatever the count.
 export ECO_ROUTE_END_ITER := 10
+export ECO_MIN_ACCESS_POINTS := 8
 $(ECO_DIR)/stamps/route: $(ECO_START_DB) FORCE
 	@$(call stamp,$@,$< eco/bist_status.tcl eco/route.tcl eco/wires.tcl flow/lane/common.tcl flow/top/common.tcl,\
 	  $(call settings,$(ECO_ROUTE_VARS)))
@@ -109,3 +110,30 @@ CHECK_TOP_DB ?= $(ECO_DIR)/6_final.odb
 CHECK_TOP_NETLIST ?= $(ECO_DIR)/6_final.v
 CHECK_TOP_SPEF ?= $(ECO_DIR)/6_final.spef
 SIM_TOP_NETLIST ?= $(ECO_DIR)/6_final.v
+
+# Own check: the wires of every net that the ECO does not change are the
+# frozen top's (eco/check_wires.tcl), on the final databases; and its fault,
+# the root net of the register clock tree without wires.
+ECO_WIRES_DIR = $(CHECKS_DIR)/eco_wires
+ECO_WIRES_ENV = FROZEN_DB=$(TOP_DIR)/6_final.odb ECO_PREFIX=eco_bist_status_
+.PHONY: eco-wires eco-wires-fault
+eco-wires:
+	$(call need,$(ECO_DIR)/6_final.odb $(TOP_DIR)/6_final.odb,$@)
+	@mkdir -p $(ECO_WIRES_DIR)
+	@$(ECO_WIRES_ENV) ECO_DB=$(ECO_DIR)/6_final.odb timeout 1800 openroad -no_splash -exit eco/check_wires.tcl \
+	  > $(ECO_WIRES_DIR)/check.log 2>&1; status=$$?; \
+	grep "^check_wires" $(ECO_WIRES_DIR)/check.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^check_wires: PASS" $(ECO_WIRES_DIR)/check.log; then \
+	  tail -3 $(ECO_WIRES_DIR)/check.log; echo "$@: FAIL"; exit 1; fi; \
+	echo "$@: PASS"
+
+eco-wires-fault:
+	$(call need,$(ECO_DIR)/6_final.odb $(TOP_DIR)/6_final.odb,$@)
+	@mkdir -p $(CHECK_FAULT_DIR)/eco_wires
+	ECO_DB=$(ECO_DIR)/6_final.odb FAULT_DB=$(CHECK_FAULT_DIR)/eco_wires/6_final.odb \
+	  openroad -no_splash -exit eco/faults/cut_wire.tcl > $(CHECK_FAULT_DIR)/eco_wires/fault.log 2>&1 \
+	  || { tail -3 $(CHECK_FAULT_DIR)/eco_wires/fault.log; exit 1; }
+	$(ECO_WIRES_ENV) ECO_DB=$(CHECK_FAULT_DIR)/eco_wires/6_final.odb timeout 1800 openroad -no_splash -exit \
+	  eco/check_wires.tcl > $(CHECK_FAULT_DIR)/eco_wires/judge.log 2>&1 || echo "check exit $$?" >> $(CHECK_FAULT_DIR)/eco_wires/judge.log
+	@grep "^check_wires" $(CHECK_FAULT_DIR)/eco_wires/judge.log
+	$(call expect_failure,$@,$(CHECK_FAULT_DIR)/eco_wires/judge.log,net clknet_0_clk_regs differs,$(ECO_WIRES_DIR)/check.log)

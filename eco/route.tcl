@@ -35,8 +35,14 @@ foreach net [dict values $eco] {
 }
 puts "eco route: [dict size $eco] nets to route, [llength $fixed] nets fixed"
 
+# The router's first iteration on a routed database takes a routed net's
+# pins from its wires' ends within each tile, and stops (DRT-1231) when a
+# wire ends on a pin inside one tile while every access point of that pin
+# lies in the next. With every other net fixed it cannot clear such a net,
+# so the pin access analysis is asked for ECO_MIN_ACCESS_POINTS points a pin
+# at least, which spreads them along each pin.
 detailed_route -output_drc $reports/5_4_patch_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+  -droute_end_iter $::env(ECO_ROUTE_END_ITER) -min_access_points $::env(ECO_MIN_ACCESS_POINTS)
 set violations [detailed_route_num_drvs]
 
 foreach net $fixed {
