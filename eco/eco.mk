@@ -12,7 +12,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES_$(TOP)))
 ECO_DESIGN := $(ECO_DIR)/$(TOP).json
 ECO_START_DB := $(TOP_DIR)/5_5_retouch.odb
 ECO_ROUTE_VARS := LIBS_SS LIBS_FF MACRO_LIBS TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER \
-  TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS ECO_ROUTE_END_ITER ECO_MIN_ACCESS_POINTS
+  TOP_ROUTING_ADJUSTMENTS TOP_ROUTE_THREADS ECO_ROUTE_END_ITER
 ECO_ENV := $(TOP_ENV) LEVEL_DIR=$(ECO_DIR)
 
 .PHONY: eco eco-src eco-synth eco-route eco-touch eco-final eco-gds
@@ -48,7 +48,6 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/synth
 # frozen top's own violations, which lie between other nets and the
 # supplies, stay whatever the count.
 export ECO_ROUTE_END_ITER := 10
-export ECO_MIN_ACCESS_POINTS := 8
 $(ECO_DIR)/stamps/route: $(ECO_START_DB) FORCE
 	@$(call stamp,$@,$< eco/bist_status.tcl eco/route.tcl eco/wires.tcl flow/lane/common.tcl flow/top/common.tcl,\
 	  $(call settings,$(ECO_ROUTE_VARS)))
