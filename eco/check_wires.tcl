@@ -1,12 +1,14 @@
 # Own check: every signal and clock net that the ECO does not change has the
-# same wires in the ECO's database (ECO_DB) as in the frozen top's
-# (FROZEN_DB), op by op: layers, points, extensions, vias, patch rectangles,
-# terms and wire types. The ECO's nets are those on a pin of one of its
-# cells (instance names starting with ECO_PREFIX); each must be routed. A
-# net of the frozen top that the ECO's database lacks fails, and so does a
-# net that only the ECO's database has outside its own. Supply nets (special
-# wiring) are not compared here. The session ends with code 1 on any
-# difference.
+# same metal in the ECO's database (ECO_DB) as in the frozen top's
+# (FROZEN_DB): for each layer and track the spans that its segments cover,
+# and its vias, patch rectangles and terms (wire_geometry in
+# eco/wires.tcl), so that a wire written in other segments over the same
+# spans counts as the same. Nets whose encoding differs with the same metal
+# are counted apart. The ECO's nets are those on a pin of one of its cells
+# (instance names starting with ECO_PREFIX); each must be routed. A net of
+# the frozen top that the ECO's database lacks fails, and so does a net that
+# only the ECO's database has outside its own. Supply nets (special wiring)
+# are not compared here. The session ends with code 1 on any difference.
 source eco/wires.tcl
 
 proc routed_nets {block skip} {
@@ -15,7 +17,7 @@ proc routed_nets {block skip} {
     if {[$net isSpecial] || [dict exists $skip [$net getName]]} {
       continue
     }
-    dict set nets [$net getName] [wire_ops $net]
+    dict set nets [$net getName] [list [wire_geometry $net] [wire_ops $net]]
   }
   return $nets
 }
@@ -43,20 +45,25 @@ set before [routed_nets [[$frozen_db getChip] getBlock] $eco]
 odb::dbDatabase_destroy $frozen_db
 
 set differs {}
+set encoded {}
 set missing {}
 set compared 0
 set wired 0
-foreach {name ops} $before {
+foreach {name wire} $before {
   if {![dict exists $after $name]} {
     lappend missing $name
     continue
   }
   incr compared
+  lassign $wire geometry ops
   if {[llength $ops] > 0} {
     incr wired
   }
-  if {[dict get $after $name] ne $ops} {
+  lassign [dict get $after $name] after_geometry after_ops
+  if {$after_geometry ne $geometry} {
     lappend differs $name
+  } elseif {$after_ops ne $ops} {
+    lappend encoded $name
   }
 }
 set added {}
@@ -67,8 +74,12 @@ foreach name [dict keys $after] {
 }
 
 puts "check_wires: [dict size $eco] ECO nets, [llength $unrouted] of them without wires"
-puts "check_wires: $compared other nets compared ($wired with wires), [llength $differs] differ,\
+puts "check_wires: $compared other nets compared ($wired with wires), [llength $differs] differ in metal,\
+  [llength $encoded] more are written in other segments over the same metal,\
   [llength $missing] missing from the ECO's database, [llength $added] only in it"
+foreach name [lrange $encoded 0 9] {
+  puts "check_wires: net $name has the same metal in other segments"
+}
 foreach {label names} [list "differs from the frozen top" $differs "is missing" $missing \
     "is only in the ECO's database" $added "is an ECO net without wires" $unrouted] {
   foreach name [lrange $names 0 19] {
