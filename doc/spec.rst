@@ -210,7 +210,9 @@ engine chooses lane and context, every channel is busy in exactly one group,
 P and Q lie at random among the other channels, and each channel returns
 its pages in the order of the peer requests, a beat a cycle while it has
 credit. Each seed runs three loads (18, 12 and 6 rebuilds live), 84
-rebuilds each, with the throughput counted over the last 71. The bench runs
+rebuilds each. A new read goes out whenever fewer rebuilds than the load
+are live, so the load is held until the 84th rebuild has ended, and the
+throughput is counted over the last 71 of those 84. The bench runs
 seeds 1 to 4 one after another on the same engine. Because a seed's figures
 depend on the seeds run before it, the bounds below come from seeds 1 to
 5,000, each in a bench run of its own (``make workload-sweep``). Each bound
@@ -225,13 +227,13 @@ stands above the largest figure of those seeds by the margin given.
      - ``workload``
    * - Lane cycles per rebuild
      - 1,736
-     - at most 2,450 (18 and 12 live; largest 2,377, margin 73, 99th percentile 2,269)
+     - at most 2,550 (18 and 12 live; largest 2,472, margin 78, 99th percentile 2,360)
    * - Longest rebuild, first peer beat to last drained beat
      - 1,823
      - at most 3,300 (6 live; largest 3,098, margin 202, 99th percentile 2,842)
    * - Share of cycles in which a lane takes a beat
      -
-     - 69% to 76% (seeds 1 to 4)
+     - 73% to 82% (seeds 1 to 4)
 
 The longest rebuilds fall in bands about one page (256 cycles) apart. The
 highest band reached, by 18 of the 5,000 seeds, peaks at 3,098 cycles, and
@@ -241,7 +243,7 @@ Under host traffic both bounds miss the 1,849 cycles. Two causes are seen
 at the ports. A channel's buffer holds six beats and a lane holds its
 channel for a whole page, so a channel whose head page belongs to a lane
 busy on another channel's page stalls with every page behind it, while
-other lanes wait idle (channels stall with a page queued in 29% to 40% of
+other lanes wait idle (channels stall with a page queued in 29% to 43% of
 channel-cycles, and over 80% of that time some lane takes nothing). With
 both slots kept, any two contexts of a lane share a bank, so a drain that
 meets accumulation alternates bank reads with it. Such drains take up to

@@ -201,3 +201,83 @@ killed, runs over its time, fails a check, or prints a malformed or missing
 ``WORKLOAD`` line. Each case was seen once on a bad input: a bench process
 killed by signal 9, a bench copy printing ``lane_cycles 1947.0``, the same
 copy printing no line, and a time-out of 1 s.
+
+Bounds with the load held
+-------------------------
+
+In the sweep above the host stopped sending once 84 reads were decided
+rebuild or undecided, so the last of the 71 measured rebuilds ended with
+fewer rebuilds live than the load, and less contention for the channels.
+The workload run now sends a read whenever fewer rebuilds than the load are
+live (decided rebuild and not yet ended, or undecided) until the 84th
+rebuild has ended (86341fe), so the load is held over every measured
+rebuild. Reads still live then run to their end, and their rebuilds count
+in the rebuild times. ``make workload-sweep`` on that bench ran seeds 1 to
+5,000, each alone, in 3,614 s into ``runs/workload_seeds.csv``.
+
+.. list-table:: seeds 1 to 5,000, each alone, load held
+   :header-rows: 1
+
+   * - Load
+     - Figure
+     - Median
+     - 99th percentile
+     - Largest (seed)
+   * - 18
+     - lane cycles per rebuild
+     - 2,127
+     - 2,360
+     - 2,472 (2081)
+   * - 12
+     - lane cycles per rebuild
+     - 1,927
+     - 2,085
+     - 2,219 (2724)
+   * - 6
+     - longest rebuild
+     - 2,329
+     - 2,842
+     - 3,098 (926)
+
+.. list-table:: largest figure over the first N seeds, load held
+   :header-rows: 1
+
+   * - Figure
+     - 20
+     - 100
+     - 500
+     - 1,000
+     - 2,000
+     - 5,000
+   * - lane cycles per rebuild, load 18
+     - 2,335
+     - 2,386
+     - 2,446
+     - 2,446
+     - 2,449
+     - 2,472
+   * - lane cycles per rebuild, load 12
+     - 2,038
+     - 2,129
+     - 2,129
+     - 2,141
+     - 2,166
+     - 2,219
+   * - longest rebuild, load 6
+     - 2,580
+     - 2,842
+     - 3,069
+     - 3,098
+     - 3,098
+     - 3,098
+
+Holding the load raised the median at load 18 from 2,056 to 2,127 and the
+largest from 2,377 to 2,472; two seeds exceed the earlier bound of 2,450.
+The longest rebuild at load 6 is unchanged at 3,098, and the seeds split
+302, 2,920, 1,518, 242 and 18 over the bands up to 2,201, 2,457, 2,713,
+2,969 and 3,225 cycles. The documents give lane cycles per rebuild as at
+most 2,550 (78 cycles above 2,472) and keep the longest rebuild at most
+3,300; both stay open against 1,849. The load 18 figure still rose between
+2,000 and 5,000 seeds, so the margin bounds only what the sample drew. The
+bench's own run of seeds 1 to 4 on one engine gives 2,142 and 2,339
+(``FIGURE`` lines of a run of that bench, not kept).

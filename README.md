@@ -46,7 +46,7 @@ sign-off run on f4ec69f, and the top's from its recorded run above. Runs are rec
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Rebuild, first peer beat to last drained beat | at most 1,849 cycles | at most 3,300 under host traffic with one rebuild live per lane (open; largest over 5,000 seeds 3,098, margin 202); 1,823 in the directed run | `make workload-sweep` (bench `workload`, each seed alone); `grid` (directed) |
-| Lane cycles per rebuild (throughput) | at most 1,849 | at most 2,450 under host traffic with two or three rebuilds live per lane (open; largest over 5,000 seeds 2,377, margin 73); 1,736 in the directed run | `make workload-sweep` (bench `workload`, each seed alone); `grid` (directed) |
+| Lane cycles per rebuild (throughput) | at most 1,849 | at most 2,550 under host traffic with two or three rebuilds live per lane, held until the last measured rebuild has ended (open; largest over 5,000 seeds 2,472, margin 78); 1,736 in the directed run | `make workload-sweep` (bench `workload`, each seed alone); `grid` (directed) |
 | Decision and peer requests after acceptance | at most 12 cycles | 11 | bench `workload`, `burst` |
 | Lane setup at SS and hold at FF, extracted | not negative | +24.6 ps, +3.3 ps, estimates (the memory's only timing view is typical, read at every corner with its cell delays derated by 0.90 early and 1.10 late in `constraints/rre_lane.sdc`) | `signoff run` of the lane |
 | Lane slew at SS | at most 320 ps | 286.8 ps at worst | `signoff run` of the lane |
@@ -158,8 +158,9 @@ Open:
   order). Over seeds 1 to 5,000, each in a bench run of its own (`make
   workload-sweep`, `runs/workload_seeds.csv`), the longest rebuild with one
   live per lane stays at most 3,300 cycles (largest 3,098, margin 202) and
-  the lane cycles per rebuild with two or three live per lane at most 2,450
-  (largest 2,377, margin 73), against 1,849 for both (pending rows
+  the lane cycles per rebuild with two or three live per lane, the load held
+  until the last measured rebuild has ended, at most 2,550 (largest 2,472,
+  margin 78), against 1,849 for both (pending rows
   `rre_top:goals:bench_rebuild_cycles` and
   `rre_top:goals:bench_lane_cycles_per_rebuild`). A seed's figures depend on
   the seeds run before it on the same engine, so the bench's own run of
@@ -167,7 +168,7 @@ Open:
   which steers each read to a lane and sends pages on a grid of 256-cycle
   rounds, meets both (1,823 and 1,736). Two causes are seen at the ports. A
   channel stalls, with every page behind it, while its head page waits for
-  a lane busy on another channel's page (29% to 40% of channel-cycles). And
+  a lane busy on another channel's page (29% to 43% of channel-cycles). And
   a drain that shares a bank with accumulation takes up to 510 cycles. A
   trial on RTL alone (`runs/rre_throughput.rst`, not merged; its patch is
   `runs/trials/hub_page_slots.patch`) met both figures on the run's four
@@ -177,11 +178,11 @@ Open:
   with it, because they take a context's beats to reach its lane within 64
   cycles of leaving the channels, which the Interface does not state; on
   seed 9, outside the run, one rebuild took 2,061 cycles.
-- The run `workload` simulates 348,952 cycles, so sign-off's `gatesim`,
+- The run `workload` simulates 394,133 cycles, so sign-off's `gatesim`,
   `mutants` and `power`, which repeat it on netlists or take their
   activity from it, take longer. The lane's sign-off and the sign-off run
   of the top as delivered ran all three with it, and all three passed. Its traffic is
-  below peak (channels stall in 29% to 40% of channel-cycles), so power
+  below peak (channels stall in 29% to 43% of channel-cycles), so power
   figures from it read lower than at peak.
 - A BIST start accepted while an earlier start for another lane still
   waits for the lane control path replaces it in `bist_valid`, and the
