@@ -293,7 +293,7 @@ bench: eco-src
 # once its GDS stands. Both record their figures in runs/signoff.csv. A
 # failure is counted and the rest still runs, so that one run lists every
 # miss. The command exits 0 when all that fails stands in signoff/pending.
-OWN_CHECKS := scan-shift four-state flat-timing flat-clock ir-maps targets
+OWN_CHECKS := scan-shift four-state flat-timing flat-clock ir-maps targets eco-wires
 SIGNOFF_DIR := build/signoff_runs
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 10

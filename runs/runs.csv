@@ -269,3 +269,7 @@ fbe0378,rre_top,abstract,pass,,,,,,,,,24
 fbe0378-dirty,rre_top,views_SS,pass,,,,,,,,,475
 fbe0378-dirty,rre_top,views_TT,pass,,,,,,,,,480
 fbe0378-dirty,rre_top,views_FF,pass,,,,,,,,,484
+86341fe-dirty,rre_top_eco,route,fail,,,,,,,,,1043
+a3dbe28-dirty,rre_top_eco,route,fail,,,,,,,,,1322
+73a8d7a-dirty,rre_top_eco,route,pass,,,,,0,,,,2800
+73a8d7a-dirty,rre_top_eco,touch,pass,-1258.0,-60151.1,2.0,,,11284.3,0.6528,68397,174
