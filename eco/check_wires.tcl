@@ -8,7 +8,7 @@
 # (instance names starting with ECO_PREFIX); each must be routed. A net of
 # the frozen top that the ECO's database lacks fails, and so does a net that
 # only the ECO's database has outside its own. Supply nets (special wiring)
-# are not compared here. The session ends with code 1 on any difference.
+# are not compared here. The run ends with code 1 on any difference.
 source eco/wires.tcl
 
 proc routed_nets {block skip} {
