@@ -182,3 +182,18 @@ itself, in the same target.
    * - ``targets-chain-fault``
      - Every scan input port of the final lane is cut from its chain, so
        that the routed database shows no stitched chain.
+
+The ECO's wires
+---------------
+
+``make eco-wires`` (``eco/check_wires.tcl``) compares the final database
+of the top as delivered with the frozen top's final database, net by net,
+for every signal and clock net outside the 52 on the ECO's cells: the
+spans that its segments cover on each layer and track, its vias, patch
+rectangles and terms. A net written in other segments over the same metal
+counts as the same and is listed apart; a net that differs in metal, is
+missing, or appears only in the ECO's database fails the check, as does an
+ECO net without wires. Supply wiring is not compared. ``make
+eco-wires-fault`` removes the wires of the register tree's root net
+``clknet_0_clk_regs`` from a copy of the ECO's final database, and passes
+only when the check fails and names that net.

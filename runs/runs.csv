@@ -273,3 +273,9 @@ fbe0378-dirty,rre_top,views_FF,pass,,,,,,,,,484
 a3dbe28-dirty,rre_top_eco,route,fail,,,,,,,,,1322
 73a8d7a-dirty,rre_top_eco,route,pass,,,,,0,,,,2800
 73a8d7a-dirty,rre_top_eco,touch,pass,-1258.0,-60151.1,2.0,,,11284.3,0.6528,68397,174
+7610f47,rre_top_eco,final,pass,0.0,0.0,2.0,,,11284.3,0.6528,68397,598
+7610f47-dirty,rre_top_eco,gds,pass,,,,,,,,,51
+7610f47-dirty,rre_top,abstract,pass,,,,,,,,,42
+7610f47-dirty,rre_top,views_SS,pass,,,,,,,,,748
+7610f47-dirty,rre_top,views_TT,pass,,,,,,,,,583
+00b5cfc-dirty,rre_top,views_FF,pass,,,,,,,,,573

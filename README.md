@@ -31,14 +31,17 @@ lane's table views with the lane-middle straps to its patched, routed
 database (c333a21's flow, built again from an empty build folder with the
 same figures, rows under e7aa983; `runs/rre_top_backend.rst`, sections
 Rebuild on the table views with the lane-middle straps and Rebuild from an
-empty build folder), with the `BIST_STATUS` ECO of 6d6e313 on that
-database (rows `rre_top_eco` under 1405b77 and 4072bf1; section BIST_STATUS
-ECO on the routed top). Its timing, slew, clock, IR, route, DRC and LVS
-rows come from its recorded `signoff run` (`runs/rre_top_signoff_6d6e313.txt`),
+empty build folder), with the `BIST_STATUS` ECO on that database, whose
+route of 2d0db84 keeps every wire of the nets that it does not change (rows
+`rre_top_eco` under 73a8d7a and 7610f47; sections BIST_STATUS ECO on the
+routed top and ECO route with the frozen wires kept). Its timing, slew,
+clock, IR, route, DRC and LVS rows come from its recorded `signoff run`
+(`runs/rre_top_signoff_7610f47.txt`),
 and the flat, outline, SLVT, scan and IR-map rows from the project's own
 checks on it with the final lane of f250288. The rebuild time and throughput rows
-come from `make workload-sweep` on b09e468 (seeds 1 to 5,000 of the run
-`workload`, each in a bench run of its own) and the run `grid` of the top's
+come from `make workload-sweep` on 86341fe (seeds 1 to 5,000 of the run
+`workload`, each in a bench run of its own, the load held until the last
+measured rebuild has ended) and the run `grid` of the top's
 bench on fd50652 (the specification, section Cycle budget of a rebuild), the lane's bench, coverage and mutants figures from its
 sign-off run on f4ec69f, and the top's from its recorded run above. Runs are recorded in
 `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
@@ -54,23 +57,23 @@ sign-off run on f4ec69f, and the top's from its recorded run above. Runs are rec
 | Lane static IR at 1.25 x peak | 0.4% (sign-off at workload power) | 0.34% VDD, 0.27% VSS | `signoff run` of the lane |
 | Lane DRC, LVS, routing, equivalence, gate-level bench | clean | pass | `signoff run` of the lane |
 | Lane outline and utilization | near square, 53% | 157.8 x 152.8 um die, 55.9% of the core (fill aside) | `lane-final`, `signoff run` of the lane |
-| SLVT share | at most 25% | lane 1.9%, top 5.7% | `make targets` on the final lane of f250288 and the top as delivered (ECO of 6d6e313) |
+| SLVT share | at most 25% | lane 1.9%, top 5.7% | `make targets` on the final lane of f250288 and the top as delivered |
 | Lane clock insertion at SS | 230 ps in the six-lane split | 299.3 ps, skew 108.6 ps with the memory clock pins (open) | `lane-final` |
-| Flat insertion and skew at SS | at most 595 ps, 100 ps | 684.9 ps, 133.7 ps (open) | `make flat-clock` on the final lane of f250288 and the top as delivered (ECO of 6d6e313) |
-| Top setup at SS and hold at FF, extracted | not negative | setup +2.0 ps, hold +2.0 ps (sign-off: +2.9 ps, +2.0 ps, both modes), estimates on the lane views, which carry the lane's memory derate | `eco-final` of 4072bf1, `signoff run` of the top as delivered (ECO of 6d6e313) |
-| Top slew at SS | at most 320 ps | no pin over (`electrical` passes) | `signoff run` of the top as delivered (ECO of 6d6e313) |
-| Top clock slew at TT | at most 60 ps | 69.8 ps at `hub.lane_ready[3]_reg/CLK`, 1 of 15,956 register clock pins over (open; the same on the frozen top's final database) | `signoff run` of the top as delivered (ECO of 6d6e313) |
-| Top static IR at workload power | 2.0% share | 1.81% VDD, 1.75% VSS (pass) | `signoff run` of the top as delivered (ECO of 6d6e313) |
-| Top detailed route | clean | 30 violations (open): the frozen top's 25, all on M3 between a signal net and a supply at the strap columns, and 5 beside the patch's known stops and the tree root; none on the ECO's nets | `eco-route` of 1405b77; `signoff run` of the top as delivered |
-| Flat timing across the hierarchy, SS setup and FF hold | not negative | estimates with the lane's memory derate (repeated in `scripts/checks/flat_timing.tcl`): setup -4.4 ps (at `lanes[4].lane`'s `contexts.ctl_data[56]_reg`), hold -0.1 ps in func and shift (open) | `make flat-timing` on the final lane of f250288 and the top as delivered (ECO of 6d6e313) |
-| Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the top as delivered (ECO of 6d6e313) |
+| Flat insertion and skew at SS | at most 595 ps, 100 ps | 684.9 ps, 133.7 ps (open; the frozen top's final database reads 684.8 ps, 133.6 ps) | `make flat-clock` on the final lane of f250288 and the top as delivered |
+| Top setup at SS and hold at FF, extracted | not negative | setup +2.2 ps, hold +2.0 ps (sign-off: +1.0 ps, +2.0 ps, both modes), estimates on the lane views, which carry the lane's memory derate | `eco-final` of 7610f47, `signoff run` of the top as delivered |
+| Top slew at SS | at most 320 ps | no pin over (`electrical` passes) | `signoff run` of the top as delivered |
+| Top clock slew at TT | at most 60 ps | 69.8 ps at `hub.lane_ready[3]_reg/CLK`, 1 of 15,956 register clock pins over (open; the same on the frozen top's final database) | `signoff run` of the top as delivered |
+| Top static IR at workload power | 2.0% share | 1.81% VDD, 1.75% VSS (pass) | `signoff run` of the top as delivered |
+| Top detailed route | clean | 25 markers (open), the frozen top's own: 18 metal spacing and 7 shorts on M3 between a signal net and a supply at the strap columns; the ECO keeps every other wire (`make eco-wires`) and its route adds none | `eco-route` of 2d0db84; `signoff run` of the top as delivered |
+| Flat timing across the hierarchy, SS setup and FF hold | not negative | estimates with the lane's memory derate (repeated in `scripts/checks/flat_timing.tcl`): setup -3.3 ps (at `lanes[4].lane`'s `contexts.ctl_data[56]_reg`), hold -1.1 ps in func and shift (at `lanes[1].lane`'s `contexts.ctl_data[28]_reg`) (open; the frozen top's final database reads -3.0 ps and -1.0 ps) | `make flat-timing` on the final lane of f250288 and the top as delivered |
+| Top outline | about 2.2:1 | 659.2 x 369.9 um, 1.78:1 (open) | `make targets` on the top as delivered |
 | Channels between partitions | at most 12 um | 12.0 um | `top-floorplan` |
-| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 1.500% VDD (`lanes[0]`), 1.505% VSS (`lanes[3]`) | `make ir-maps` on the final lane of f250288 and the top as delivered (ECO of 6d6e313) |
+| Flat static IR at 1.25 x peak, every lane placement | 3% per rail | worst 1.500% VDD (`lanes[0]`), 1.505% VSS (`lanes[3]`) | `make ir-maps` on the final lane of f250288 and the top as delivered |
 | Scan chains | at most 1,000 flops | lane 8 of 668, top 32 of 498 or 499 | `lane-scan`, `top-scan` |
-| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the final top netlist with the final lane | `make scan-shift` on the lane of f250288 and the top as delivered (ECO of 6d6e313) |
-| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the final netlist of the top as delivered (ECO of 6d6e313), with the final lane |
+| Scan shift through every chain | passes | 8 of 8 lane chains on the final lane; 80 of 80 on the final top netlist with the final lane | `make scan-shift` on the lane of f250288 and the top as delivered |
+| No control output unknown after reset, no scan output moving in mission mode | passes | passes | `make four-state` on the final netlist of the top as delivered, with the final lane |
 | Memory BIST of every stripe buffer | passes in simulation | every lane passes, on the RTL and the final lane netlist | bench `config`, sign-off `gatesim` |
-| Line and branch coverage | 90% each | lane 99.6%, 98.4%; top 99.8%, 99.1% | `signoff run` of the lane on f4ec69f and of the top as delivered (ECO of 6d6e313) |
+| Line and branch coverage | 90% each | lane 99.6%, 98.4%; top 99.8%, 99.1% | `signoff run` of the lane on f4ec69f and of the top as delivered |
 | Lane cells after synthesis | about 22,000 | 22,840 | `lane-synth` |
 | Top cells after synthesis (buffers, ties, lanes aside) | 51,000 (1.5 x 34,000) | 45,263 | `top-synth` |
 
@@ -129,7 +132,10 @@ and `designs/` in `build/eco_src`, synthesizes that copy, and runs
 `eco/bist_status.tcl` on the frozen top's routed database before fill: 25
 gates in front of the D pins of the register record's bits 15, 14, 13 and
 5 to 0, legalized with every other cell locked, and a route of their 52
-nets in the patch stage's route script. The top's threshold-voltage
+nets alone (`eco/route.tcl`): every other net's wires are marked fixed
+for the router, so the top as delivered keeps the frozen top's metal on
+every net that the ECO does not change, which `make eco-wires` checks net
+by net. The top's threshold-voltage
 touch-up, fill, extraction and GDS follow in `build/rre_top_eco`. `signoff/rre_top_eco.toml` signs off that database
 against the copy's synthesis, with the same limits, a `[frozen]` table
 against the routed top (ports, pins, outline, clock tree and placement)
@@ -197,7 +203,7 @@ Open:
 - Lane: the clock insertion of 299.3 ps at SS (`lane-final`) is over the
   230 ps of the six-lane split; the flat insertion and skew stand open
   below.
-- The top as delivered is the ECO of 6d6e313 on the top rebuilt on the
+- The top as delivered is the `BIST_STATUS` ECO on the top rebuilt on the
   table views of the signed-off lane with the lane-middle straps (patch of
   c333a21, built again from an empty build folder with the same figures,
   rows under e7aa983). Its flow to the routed database
@@ -205,42 +211,60 @@ Open:
   route with the hold mend and a gate to detailed routing at -65 ps,
   detailed route, a routed-database repair with delay cells at their
   loads, a threshold-voltage touch-up, a patch of the last misses, and the
-  touch-up again. The ECO follows on that database (section BIST_STATUS
-  ECO on the routed top).
-- Top sign-off of the top as delivered (`runs/rre_top_signoff_6d6e313.txt`):
+  touch-up again. The ECO follows on that database (sections BIST_STATUS
+  ECO on the routed top and ECO route with the frozen wires kept): its
+  route keeps every wire of the 70,588 nets that it does not change
+  (`make eco-wires`: none differs in metal; 67 are written in other
+  segments over the same spans, joined where two segments met on a pin at
+  a router tile edge), and the touch-up made two cells of one record
+  bit's path LVT. Final stage: setup +2.2 ps at SS, hold +2.0 ps at FF,
+  68,397 cells.
+- Top sign-off of the top as delivered (`runs/rre_top_signoff_7610f47.txt`):
   `signoff run signoff/rre_top_eco.toml --record -j 12` on the ECO's final
-  database ran to its end (9,289 s) and is recorded in `runs/signoff.csv`.
-  Verdict SIGNOFF FAIL with 27 checks passing, among them `slack` (setup
-  +2.9 ps at SS, hold +2.0 ps at FF, both modes), `electrical`, `equiv`,
-  `rtl`, `frozen` (ports, pins, outline, clock tree and placement of the
-  routed top), `gatesim`, `mutants`, `coverage`, `faults` (the bench fails
-  on the unmended register file), `drc`, `grid`, `levels`, `power`
-  (354.0 mW) and `ir` (1.81% VDD, 1.75% VSS). Open, each under its pending
-  row: `routing` (18 metal spacing and 10 short markers on M3 between a
-  signal net and a supply), `lvs` (2 shorts in the trace, VDD to
-  `net35134` and VSS to `_07360_`, `_23343_` and `_23852_`) and `goals`
-  (the two throughput rows). `clocks` failed on one register clock pin
-  (below); its pending row was written while the run went on, so the run
-  counts it as failed, where the same miss now stands under that row.
-- The route of the top as delivered left 30 violations (`eco-route`): the
-  frozen top's 25, all on M3 between a signal net and a supply at the
-  strap columns (24 VSS, 1 VDD; 18 metal spacing, 7 shorts), and 5 new
-  ones, 3 shorts to VSS on M3 on nets whose wires the route clears around
-  the patch's three known stops (DRT-1231), a recheck marker on M2 and a
-  metal spacing of the register tree's root net to VDD on M2. None is on a
-  net of the ECO's gates. Moving the cells at the markers out from under
-  the straps broke an earlier patch's route (2,238 violations); dropping
-  the supply via stacks beside the markers, with the IR margin of 1.5%
-  against 3%, has not been tried.
+  database ran to its end and is recorded in `runs/signoff.csv`. Verdict
+  SIGNOFF OPEN with 27 checks passing, among them `slack` (setup +1.0 ps
+  at SS, hold +2.0 ps at FF), `electrical`, `equiv`, `rtl`, `frozen`
+  (ports, pins, outline, clock tree and placement of the routed top),
+  `gatesim`, `mutants` (96.7%, 95.0%), `coverage` (99.8%, 99.1%),
+  `faults` (the bench fails on the unmended register file), `drc`,
+  `grid`, `levels`, `power` (354.1 mW) and `ir` (1.81% VDD, 1.75% VSS).
+  Open, each under its pending row: `routing` (the frozen top's 25
+  markers, 18 metal spacing and 7 shorts on M3 between a signal net and a
+  supply at the strap columns), `lvs` (the frozen top's 2 shorts in the
+  trace, VDD to `net35134` and VSS to `_07360_`, `_23343_` and `_29789_`),
+  `clocks` (below) and `goals` (the two throughput rows). Moving the cells
+  at the route markers out from under the straps broke an earlier patch's
+  route (2,238 violations); dropping the supply via stacks beside the
+  markers, with the IR margin of 1.5% against 3%, has not been tried.
+- Own checks on the top as delivered with the final lane of f250288:
+  `eco-wires` pass, `scan-shift` 8 of 8 lane chains and 80 of 80 top
+  chains (pass), `four-state` pass, `targets` only the top outline misses
+  (top SLVT 5.7%), `ir-maps` worst 1.500% VDD (`lanes[0]`) and 1.505% VSS
+  (`lanes[3]`) flat (pass), `flat-timing` and `flat-clock` open (below).
+  `make top-views` ran on this database; `make handoff` was not run again
+  on it.
+- Flat timing and flat clock of the top as delivered are 0.1 to 0.3 ps
+  worse than the frozen top's final database in the same checks (setup
+  -3.3 against -3.0 ps, hold -1.1 against -1.0 ps, insertion 684.9 against
+  684.8 ps, skew 133.7 against 133.6 ps). The frozen wires are unchanged;
+  the ECO's own new wires add 0.39 fF to the register tree's net
+  `clknet_4_1__leaf_clk_regs` (0.56 fF of coupling to the ECO's net
+  `_04134_`), which clocks `spine_ctl_data[56]_reg` 0.4 ps later through
+  `clkbuf_leaf_39_clk_regs`. Routing the ECO's nets clear of the register
+  tree's wires has not been tried.
+- The ECO's earlier route, which cleared the wires around the patch's
+  three known stops and routed them again, runs from `eco/eco.mk` at
+  1aaeff8.
 - The clock slew at `hub.lane_ready[3]_reg/CLK` is 69.8 ps at TT against
   60 ps, at the end of a leaf net that drives three registers and a load
   cell. The frozen top's final database reads the same, and the patch
   stage buffers a register clock pin only above 100 ps at SS.
 - Earlier top builds and their sign-off runs (9a8fb76, 3b9b78f and
   c4f734d, `runs/rre_top_signoff_9a8fb76.txt`,
-  `runs/rre_top_signoff_3b9b78f.txt`, `runs/rre_top_signoff_c4f734d.txt`)
-  and the trials behind the present flow are recorded in
-  `runs/rre_top_backend.rst`.
+  `runs/rre_top_signoff_3b9b78f.txt`, `runs/rre_top_signoff_c4f734d.txt`),
+  the sign-off run of the ECO's earlier route
+  (`runs/rre_top_signoff_6d6e313.txt`) and the trials behind the present
+  flow are recorded in `runs/rre_top_backend.rst`.
 - Trial trees not kept (`runs/rre_top_backend.rst`): clock gates split to
   16 registers within 30 um left setup 52 ps worse at the hold mend
   (-117.7 ps); buffers below every gate copy at the tree stage left setup
@@ -251,8 +275,8 @@ Open:
 - Flat targets on the final lane of f250288 and the top as delivered:
   insertion 684.9 ps and skew 133.7 ps against 595 ps and 100 ps (`make
   flat-clock`, from `lanes[4].lane`'s earliest register at 551.2 ps to
-  `lanes[3].lane`'s latest at 684.9 ps); flat setup -4.4 ps at SS and
-  hold -0.1 ps at FF (`make flat-timing`). The lane's
+  `lanes[3].lane`'s latest at 684.9 ps); flat setup -3.3 ps at SS and
+  hold -1.1 ps at FF (`make flat-timing`). The lane's
   own register spread (108.6 ps at SS) and the top's tree to the lane pins
   (367.1 to 392.3 ps flat) bound the clock figures. A survey of the lane's
   clock on global-route parasitics (`make lane-clock-survey`) finds the
@@ -286,14 +310,8 @@ Open:
   floorplan to GDS, about an hour for the ECO, and about 2.5 hours for the
   top's sign-off). Both levels were built again from an empty build folder
   one target at a time (rows under e7aa983), and the ECO ran on that
-  build. `make handoff` ran in full on the lane and the top as delivered,
-  with the top's views (`make top-views` on the ECO's database) and the IR
-  maps. The project's own checks on the final lane of f250288 and the top
-  as delivered: `scan-shift` 8 of 8 lane chains and 80 of 80 top chains
-  (pass), `four-state` pass, `targets` only the top outline misses (top
-  SLVT 5.7%), `flat-clock` 684.9 ps and 133.7 ps (open), `flat-timing`
-  setup -4.4 ps at SS and hold -0.1 ps at FF (open), and `ir-maps` worst
-  1.500% VDD (`lanes[0]`) and 1.505% VSS (`lanes[3]`) flat (pass).
+  build. `make handoff` ran in full on the lane and on the ECO's earlier
+  route; the own checks on the top as delivered are listed above.
 - Lane input edges (`runs/rre_top_backend.rst`, section Lane views as
   tables over the input transition). The lane's views gave scalar setup
   and hold constraints at the lane's own input slew and no
@@ -347,7 +365,7 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 kit in `$FLOW_HOME`, and the
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage of the lane and of the top as delivered (with its ECO), the frozen top's bench, the lane through placement, early sign-off of both levels, and the floorplan and scan target check |
-| `make eco` | the top's ECO: the patches in `eco/` applied to a copy of `rtl/`, `tb/` and `designs/` in `build/eco_src`, its synthesis, and `eco/bist_status.tcl` on the frozen top's routed database with its route, then the touch-up, fill, extraction and GDS in `build/rre_top_eco` |
+| `make eco` | the top's ECO: the patches in `eco/` applied to a copy of `rtl/`, `tb/` and `designs/` in `build/eco_src`, its synthesis, and `eco/bist_status.tcl` on the frozen top's routed database with the route of its nets alone (`eco/route.tcl`), then the touch-up, fill, extraction and GDS in `build/rre_top_eco` |
 | `make workload-sweep` | the bench run `workload` for seeds 1 to 5,000 (`WORKLOAD_SEEDS`), each in a bench run of its own, into `runs/workload_seeds.csv` |
 | `make lane-place`, `make top-place` | a level's flow up to the stage named |
 | `make lane-ir`, `make top-ir` | a level's trial static IR drop |
@@ -355,7 +373,7 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 kit in `$FLOW_HOME`, and the
 | `make lane-views` | the lane's LEF and its Liberty views at SS, TT and FF |
 | `make top-scan`, `make top-tree`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-gds` | the top's stages after placement: scan chains and scan port gates, clock tree, its repair, global route with the hold mend and the gate to detailed routing, detailed route, fill and extraction, stream |
 | `make top-eco` | the top's routed-database repair (clock gate buffers, slew, setup and hold, and a new route), which `top-final` reads |
-| `make scan-shift`, `make four-state`, `make flat-timing`, `make flat-clock`, `make ir-maps`, `make targets` | the project's own checks, each with a `-fault` target that must see it fail (`four-state` has two: `four-state-fault` and `four-state-scan-fault`) |
+| `make scan-shift`, `make four-state`, `make flat-timing`, `make flat-clock`, `make ir-maps`, `make targets`, `make eco-wires` | the project's own checks, each with a `-fault` target that must see it fail (`four-state` has two: `four-state-fault` and `four-state-scan-fault`); `eco-wires` compares the metal of every net that the ECO does not change with the frozen top's final database |
 | `make signoff` | every level to GDS with the top's ECO, `signoff run` at both levels (the lane's beside the top's flow; the top's on the ECO's database) with their figures recorded, and the own checks |
 | `make top-views` | the top's abstract LEF and its Liberty views at SS, TT and FF, written as the lane's |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: each level's GDS, database, netlist, SPEF, abstract LEF and Liberty views, the constraints, and the static drop maps of every lane placement from `ir-maps` |
